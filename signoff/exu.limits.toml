@@ -121,3 +121,10 @@ max    = 2.0
 [[goal]]
 figure = "bench_issue_to_result_cycles"
 max    = 5
+
+# ---------------------------------------------------------------- outline
+# fixed at RTL freeze: six clusters at the partition's outline, the spine,
+# and channels of at most 12 um (220.05 um x 495.45 um at freeze)
+[[goal]]
+figure = "die_area_um2"
+max    = 110000

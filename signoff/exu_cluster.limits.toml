@@ -30,3 +30,10 @@ name           = "*"
 modes          = ["scan_shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# ---------------------------------------------------------------- outline
+# fixed at RTL freeze: the 2:1 outline that gives 46% utilization
+# (78.84 um x 157.68 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 12432

@@ -721,8 +721,10 @@ Run                Checks
                    the copy that took both writes) and a reader of the old
                    value at the new producer's edge (C10, held twice, the new
                    value), every payload entry of every cluster issued with a
-                   same-edge reader in another cluster, and an entry kept
-                   through a core reset
+                   same-edge reader in another cluster, and entries kept
+                   through core resets of 5, 15 and 40 cycles, written by the
+                   last dispatch before the reset or up to twelve edges before
+                   it with writes to other entries in between
 ``reset_core``     ``rst_n`` alone in mid-traffic, with AXI transfers and a
                    debug read in flight, and an access in the first cycle after
                    release

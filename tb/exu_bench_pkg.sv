@@ -189,6 +189,8 @@ package exu_bench_pkg;
     int                  park_edge;
     int                  park_op           [CLUSTERS];
     int                  park_source       [CLUSTERS];
+    int                  park_lead;
+    int                  fill_writes;
     int                  first_dispatch_op [CLUSTERS];
     int                  debug_owed     [CLUSTERS];
     bit                  inject_armed   [CLUSTERS];
@@ -269,6 +271,8 @@ package exu_bench_pkg;
       first_load_tag        = '0;
       first_load_data       = '0;
       park_edge             = -1;
+      park_lead             = 0;
+      fill_writes           = 0;
       enable_after_reset    = '1;
       accepted_total        = 0;
       window_start          = MAX_CYCLES;
@@ -1019,8 +1023,39 @@ package exu_bench_pkg;
       return 1'b0;
     endfunction
 
-    // The last dispatch before the clusters' reset lands in a free entry, which
-    // the reset must keep and which is issued at the first edge after it.
+    // Entries are parked by the last dispatch before the clusters' reset, or
+    // park_lead cycles before it. In the second case the bench starts the
+    // reset itself, so that its last dispatch falls exactly park_lead cycles
+    // after the park.
+    function bit park_due(int k);
+      if (park_lead == 0)
+        return top_in_reset(k) && !cluster_in_reset(k);
+      return (park_edge < 0 || park_edge == k + 1) && !top_in_reset(k);
+    endfunction
+
+    // A write to another entry of the cluster in every cycle from the park
+    // to the last dispatch before the reset. It is never issued. Its dest is
+    // a live tag that no parked reader compares.
+    function void fill_entry(int c, int k);
+      int       slot;
+      payload_t payload;
+      do
+        slot = $urandom_range(PAYLOAD_ENTRIES - 1, 0);
+      while (slot == park_slot[c]);
+      payload.opcode    = opcode_t'($urandom_range(15, 0));
+      payload.use_imm   = 1'($urandom_range(1, 0));
+      payload.immediate = random_immediate();
+      payload.src1      = low_probe_tag();
+      payload.src2      = low_probe_tag();
+      payload.dest      = low_probe_tag();
+      dispatch_valid[c]                                = 1'b1;
+      dispatch_index[c*INDEX_BITS +: INDEX_BITS]       = INDEX_BITS'(slot);
+      dispatch_payload[c*PAYLOAD_BITS +: PAYLOAD_BITS] = payload;
+      fill_writes++;
+    endfunction
+
+    // The parked entry lands in a free entry, which the reset must keep and
+    // which is issued at the first edge after it.
     function void park_entry(int c, int k);
       int free_slots [$];
       for (int s = 0; s < PAYLOAD_ENTRIES; s++)
@@ -1056,6 +1091,8 @@ package exu_bench_pkg;
 
       slot_op[c][park_slot[c]]  = -1;
       park_edge                 = k + 1;
+      if (park_lead > 0)
+        reset_start_cycle = k + park_lead - TOP_RESET_DEPTH;
 
       dispatch_valid[c]                                = 1'b1;
       dispatch_index[c*INDEX_BITS +: INDEX_BITS]       = INDEX_BITS'(park_slot[c]);
@@ -1376,8 +1413,12 @@ package exu_bench_pkg;
         foreach (dispatch_queue[i])
           if (head < 0 && ops[dispatch_queue[i]].cluster == c)
             head = i;
-        if (reset_probes_on && top_in_reset(k) && !cluster_in_reset(k)) begin
+        if (reset_probes_on && park_due(k)) begin
           park_entry(c, k);
+          continue;
+        end
+        if (reset_probes_on && park_lead > 0 && parked[c] && park_edge <= k && !cluster_in_reset(k)) begin
+          fill_entry(c, k);
           continue;
         end
         if (cluster_in_reset(k)) begin

@@ -1016,21 +1016,31 @@ module exu_tb;
     bench.issue_first = -1;
   endtask
 
-  // Entries kept through a core reset. The last dispatch before each reset
-  // parks an operation in every cluster, and three of them read the parked
-  // dest of another cluster. Producer and reader are accepted together at
-  // the first edge after the reset, so the reader's interlock must compare
-  // the dest copy kept from the dispatch before the reset. The reset leaves
-  // zero in every copy and the producer's value is not zero, so a reader that
-  // is not held computes a wrong result. Four resets make every cluster a
-  // producer twice and a reader twice.
+  // Entries kept through a core reset. Each reset parks an operation in every
+  // cluster, and three of them read the parked dest of another cluster.
+  // Producer and reader are accepted together at the first edge after the
+  // reset, so the reader's interlock must compare the dest copy kept from
+  // the park. The reset leaves zero in every copy and the producer's value
+  // is not zero, so a reader that is not held computes a wrong result.
+  // The first four resets have the shortest pulse and park with the last
+  // dispatch before the reset. The next two have longer pulses. The last two
+  // park lead cycles earlier and write another entry of every cluster in each
+  // cycle between, so the kept entry is not the one written last. Each pair
+  // of resets makes every cluster a producer once and a reader once.
   task automatic run_kept_entries();
+    int lengths [8];
+    int leads   [8];
     int release_at;
+    int written_at;
     int producer;
     int reader;
     int pairs;
-    pairs = 0;
-    for (int n = 0; n < 4; n++) begin
+    string from_e;
+    lengths = '{CLUSTER_RESET_DEPTH + 2, CLUSTER_RESET_DEPTH + 2, CLUSTER_RESET_DEPTH + 2, CLUSTER_RESET_DEPTH + 2,
+                3 * (CLUSTER_RESET_DEPTH + 2), 40, CLUSTER_RESET_DEPTH + 2, 3 * (CLUSTER_RESET_DEPTH + 2)};
+    leads   = '{0, 0, 0, 0, 0, 0, 6, 12};
+    foreach (lengths[n]) begin
+      pairs = 0;
       bench.traffic_on = 1'b1;
       wait_cycles(30);
       bench.traffic_on = 1'b0;
@@ -1039,14 +1049,27 @@ module exu_tb;
       bench.park_source = '{default: -1};
       for (int c = n % 2; c < CLUSTERS; c += 2)
         bench.park_source[(c + 1 + 2 * (n / 2)) % CLUSTERS] = c;
-      bench.release_edge    = -1;
-      bench.reset_probes_on = 1'b1;
-      bench.core_reset_left = CLUSTER_RESET_DEPTH + 2;
+      bench.release_edge       = -1;
+      bench.park_edge          = -1;
+      bench.park_lead          = leads[n];
+      bench.fill_writes        = 0;
+      bench.reset_start_length = lengths[n];
+      bench.reset_probes_on    = 1'b1;
+      if (leads[n] == 0)
+        bench.core_reset_left = lengths[n];
       while (bench.reset_probes_on)
         @(negedge clk);
       release_at = bench.release_edge;
+      bench.park_lead         = 0;
+      bench.reset_start_cycle = -1;
       drain();
 
+      // parked at edge e+2-lead, where e = r - length
+      written_at = release_at - lengths[n] + 2 - leads[n];
+      from_e     = $sformatf("e%s%0d", leads[n] > 2 ? "-" : "+", leads[n] > 2 ? leads[n] - 2 : 2 - leads[n]);
+      if (bench.fill_writes != leads[n] * CLUSTERS)
+        bench.fail($sformatf("bench: kept entries with lead %0d: %0d writes to other entries, expected %0d", leads[n],
+                             bench.fill_writes, leads[n] * CLUSTERS));
       for (int c = 0; c < CLUSTERS; c++) begin
         if (bench.park_source[c] < 0)
           continue;
@@ -1055,18 +1078,24 @@ module exu_tb;
         if (producer < 0 || reader < 0) begin
           bench.fail($sformatf("bench: no kept entry in cluster %0d or %0d", bench.park_source[c], c));
         end else begin
+          if (bench.ops[producer].dispatch_edge != written_at || bench.ops[reader].dispatch_edge != written_at)
+            bench.fail($sformatf("bench: kept %s and %s written at edges %0d and %0d, expected %0d",
+                                 bench.describe(producer), bench.describe(reader), bench.ops[producer].dispatch_edge,
+                                 bench.ops[reader].dispatch_edge, written_at));
           if (bench.ops[producer].accept_edge != release_at + 3 || bench.ops[reader].accept_edge != release_at + 3)
             bench.fail($sformatf("bench: kept %s and %s, expected at edge %0d", bench.describe(producer),
                                  bench.describe(reader), release_at + 3));
           if (bench.ops[reader].holds != 2)
-            bench.fail($sformatf("%s held %0d times behind kept %s, expected twice", bench.describe(reader),
-                                 bench.ops[reader].holds, bench.describe(producer)));
+            bench.fail($sformatf("%s held %0d times behind kept %s (written at edge %s, rst_n low for %0d cycles), expected twice",
+                                 bench.describe(reader), bench.ops[reader].holds, bench.describe(producer),
+                                 from_e, lengths[n]));
           pairs++;
         end
       end
+      $display("kept entries: written at edge %s, rst_n low for %0d cycles, %0d readers accepted with their producers at edge r+3",
+               from_e, lengths[n], pairs);
     end
     bench.park_source = '{default: -1};
-    $display("kept entries: %0d readers accepted with their producers at the first edge after a core reset", pairs);
   endtask
 
   // ---------------------------------------------------------------- single_ops

@@ -18,7 +18,7 @@ REPORTS      := $(BLOCK_BUILD)/reports/asap7/$(BLOCK)/base
 export TMPDIR := /tmp
 
 .PHONY: picture picture-routing ir-map all cells netlist synth floorplan place cts route final views signoff ci ci-place ci-function-exu ci-function-cluster floorplan-check gate check-cells check-cases \
-        clean-flow clean-cells
+        clean-flow clean-cells handoff
 
 all: place
 
@@ -156,6 +156,7 @@ signoff:
 	$(MAKE) --no-print-directory reset-check RESET_CLUSTER_NETLIST=$(FINAL_CLUSTER) RESET_TOP_NETLIST=$(FINAL_TOP)
 	$(MAKE) --no-print-directory scan-check SCAN_CLUSTER_NETLIST=$(FINAL_CLUSTER) SCAN_TOP_NETLIST=$(FINAL_TOP)
 	$(MAKE) --no-print-directory -j2 flat-timing
+	$(MAKE) --no-print-directory -j2 boundary-budgets
 	$(MAKE) --no-print-directory clock-tree idle-power
 
 # ============================================================================
@@ -249,3 +250,4 @@ clean-cells:
 -include model/murphi/model.mk
 include scripts/simulation.mk
 include scripts/hierarchy.mk
+include scripts/handoff.mk

@@ -17,6 +17,7 @@ TOP_SPEF_FF      ?= $(TOP_SIGNOFF)/parasitics/FF.spef
 CLUSTER_SPEF_SS  ?= $(CLUSTER_SIGNOFF)/parasitics/SS.spef
 CLUSTER_SPEF_FF  ?= $(CLUSTER_SIGNOFF)/parasitics/FF.spef
 FLAT_SDC         ?=
+BOUNDARY_CLUSTER_SDC ?=
 HIERARCHY_OUT    ?= build/hierarchy
 HIERARCHY_JOBS   ?= 2
 PYTHON           ?= python3
@@ -27,7 +28,8 @@ IDLE_POWER_LIMIT_PCT     := 15
 
 FLAT_RUNS := func-SS func-FF scan_shift-SS scan_shift-FF
 
-.PHONY: flat-timing clock-tree idle-power check-hierarchy-cases $(addprefix flat-timing-,$(FLAT_RUNS))
+.PHONY: flat-timing boundary-budgets clock-tree idle-power check-hierarchy-cases \
+        $(addprefix flat-timing-,$(FLAT_RUNS)) boundary-budgets-SS boundary-budgets-FF
 
 # sta keeps one parasitic network per net and takes the top's for a net
 # that enters a cluster, so each run first stitches the cluster's port nets
@@ -53,6 +55,22 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(HIERARCHY_OUT)/flat/$*.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL) ' $(HIERARCHY_OUT)/flat/$*.log || \
 	    echo "FAIL flat timing $*: no verdict, see $(HIERARCHY_OUT)/flat/$*.log"; exit $$status
+
+# ============================================================================
+# Cluster port budgets
+# ============================================================================
+# The top's latest arrivals at SS and earliest at FF on every cluster input,
+# against the budgets in the cluster's constraints, on the func mode's
+# stitched SPEF of the flat timing run.
+boundary-budgets: boundary-budgets-SS boundary-budgets-FF
+
+boundary-budgets-SS boundary-budgets-FF: boundary-budgets-%:
+	mkdir -p $(HIERARCHY_OUT)/flat
+	$(call stitch,$*,boundary-$*)
+	$(call flat_env,func,$*,boundary-$*) BOUNDARY_CLUSTER_SDC=$(BOUNDARY_CLUSTER_SDC) \
+	    sta -no_init -no_splash -exit scripts/boundary_budgets.tcl > $(HIERARCHY_OUT)/flat/boundary-$*.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL) ' $(HIERARCHY_OUT)/flat/boundary-$*.log || \
+	    echo "FAIL boundary budgets $*: no verdict, see $(HIERARCHY_OUT)/flat/boundary-$*.log"; exit $$status
 
 # ============================================================================
 # Clock tree
@@ -95,6 +113,9 @@ check-hierarchy-cases:
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) flat-timing-func-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) CLUSTER_SPEF_SS=tests/cases/flat_cluster_one_net.spef,\
 	    loaded pins have no parasitics)
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_no_min.sdc,\
+	    has no -min delay of its own)
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) clock-tree \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) FLAT_SDC=tests/cases/flat_clock_stopped.sdc,\
 	    has no arrival of clk)

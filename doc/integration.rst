@@ -1,0 +1,439 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. EXU datasheet for chip integration
+.. ----------------------------------------------------------------------------
+
+==================================================
+EXU Integer Execution Block: Integration Datasheet
+==================================================
+
+.. sectnum::
+   :suffix: .
+
+
+Overview
+========
+
+The EXU is a hard block of 220.05 um x 495.45 um on ASAP7. It holds six
+instances of the hardened partition ``exu_cluster`` (78.84 um x 157.68 um)
+in two columns, and a spine of top logic between them. The core clock
+``clk`` runs at 800 MHz and the register clock ``axi_clk`` at 400 MHz from
+the same source. The function, the ports and the scheduler contract are
+defined in the specification and the interface document. This datasheet
+gives what the chip needs to place, clock, power and time the block.
+
+Every figure names the run that produced it. The runs are listed below.
+
+=================== ==========================================================
+Run                 Content
+=================== ==========================================================
+cluster run 10      sign-off run of ``exu_cluster`` at commit 31c5d66, SIGNOFF
+                    PASS
+route 7             sign-off run of ``exu`` on the views of cluster run 10,
+                    flow at commit 08c43be, SIGNOFF OPEN
+hierarchy runs      ``make clock-tree``, ``make flat-timing``, ``make
+                    reset-check`` and ``make scan-check`` on the final
+                    netlists of those two runs
+hand-off run        ``make handoff-views`` and ``make handoff-check`` on the
+                    final databases of those two runs
+=================== ==========================================================
+
+The block is not signed off. Section `Open Items and Estimates`_ lists what
+is open.
+
+
+Clocks
+======
+
+Both clocks come from one source and share their waveform origin, so every
+path between them is timed as a single-cycle synchronous path. The rising
+edges of ``axi_clk`` must line up with every other rising edge of ``clk``.
+No clock is generated inside the block.
+
+=========== ======== ================ ===== ==================================
+Clock       Period   Port             Layer Registers
+=========== ======== ================ ===== ==================================
+``clk``     1.25 ns  north, x 110 um  M5    clusters, spine, load path,
+                                            register block core side
+``axi_clk`` 2.5 ns   west, y 328 um   M4    AXI4-Lite protocol state
+=========== ======== ================ ===== ==================================
+
+Every port budget counts from the mean clock arrival at the block's own
+registers. The registers of the scheduler, the load-store unit and the
+reorder buffer that face the block must therefore be clocked at the block's
+insertion delay. A neighbour clocked earlier loses the difference at the
+block's outputs, and one clocked later loses it at the block's inputs.
+
+The insertion at each corner is given below as the arrival at the register
+nearest the mean, which is the reference the budgets count from at sign-off.
+The sign-off run drives the clock ports from a ``BUFx2_ASAP7_75t_R`` with
+4 fF of load. The hand-off models are written from an ideal edge at the
+clock pin, so their own figures are lower by that driver and the slower
+edge it gives. The models also carry the insertion as the clock tree paths
+of their clock pins, so the chip's timing of its own tree with the models
+gives the figure for its own driver.
+
+======== ================== ================== ==================================
+Corner   ``clk`` (ps)       ``axi_clk`` (ps)   Run
+======== ================== ================== ==================================
+SS       493.3              521.6              route 7, BUFx2 at the port
+TT       366.9              377.5              route 7, BUFx2 at the port
+FF       296.9              295.2              route 7, BUFx2 at the port
+SS       435.4              440.8              hand-off run, ideal edge, mean
+TT       331.2              330.9              hand-off run, ideal edge, mean
+FF       272.8              265.9              hand-off run, ideal edge, mean
+======== ================== ================== ==================================
+
+Through the hierarchy at SS, ``clk`` reaches the block's 23,143 registers
+between 465.0 and 508.9 ps with a mean of 481.4 ps and 43.9 ps of skew
+(``make clock-tree``, hierarchy runs). The top's 979 registers average
+493.3 ps, the clusters' 476.9 to 485.5 ps and the payload macros' clock pins
+498.8 ps. The planned limits are 595 ps of insertion and 100 ps of skew. The
+same figures were not measured at TT or FF.
+
+
+Port Timing
+===========
+
+Budgets by interface
+--------------------
+
+The port budgets are stated port by port in the interface document, section
+Top Ports. They are summarised below by interface, with the worst slack of
+each group in route 7. Every hold budget is 0 ps.
+
+================== ====== =========== ============= ============== ==============
+Interface          Edge   Clock       Budget (ps)   Setup, SS (ps) Hold, FF (ps)
+================== ====== =========== ============= ============== ==============
+Scheduler, issue   north  ``clk``     input 500     -19.8          +37.5
+and dispatch
+Scheduler, ready,  north  ``clk``     output 560    +89.6          +102.5
+hold and wakeup
+Reorder buffer,    north  ``clk``     output 560    +151.2         +125.0
+results
+Load-store unit,   south  ``clk``     input 625     -18.6          +36.6
+load return
+Core reset and     north, ``clk``,    input 625,    +53.1 / +32.2  +45.7 / +120.6
+scan               south  ``axi_clk`` output 625
+                          (chain 26)
+AXI4-Lite          west   ``axi_clk`` input 1250,   +712.9 /       +43.0 / +64.4
+                                      output 1250   +811.3
+================== ====== =========== ============= ============== ==============
+
+The seven endpoints that miss setup in route 7 (TNS -80.1 ps) are one
+scheduler path, ``issue_index[26]`` into ``g_cluster[5]`` at -19.8 ps, and six
+load tag paths, ``load_tag`` bits 0, 1, 3 and 4 into ``load_next_tag`` of
+``g_cluster[0]`` and ``g_cluster[3]`` at -18.6 to -2.2 ps. Both groups run
+from a port to a far cluster without a register. Until they close, the
+scheduler and the load-store unit must deliver those inputs 20 ps ahead of
+their budgets at SS.
+
+In ``scan_shift`` both clocks run at 10 ns, ``scan_en`` is held at 1 and
+every port has a budget of 5000 ps.
+
+Scheduler contract
+------------------
+
+The scheduler keeps the ten rules of the interface document, section
+Scheduler Contract. It decides each cycle's issue and dispatch from its own
+issue record and from block outputs that it has registered, never from
+``issue_ready``, ``issue_hold``, ``wakeup_*`` or ``result_*`` in the cycle
+they are driven, since the budgets leave no time for that. A payload entry
+is issued no earlier than the edge after its dispatch write. A dependent is
+accepted one edge after its producer in the same cluster, and two edges
+after it in another cluster (three after a late producer), or one edge
+after it speculatively, which costs exactly one cycle that the scheduler
+predicts. A load consumer reaches R no earlier than the load's cycle on
+``load_*``, because loads carry no interlock. A tag gets a new producer only
+after the last write of the old one, and once every reader of the old value
+has left R. Under these rules every result leaves on ``result_*`` four or
+five cycles after its issue.
+
+
+Resets
+======
+
+Both resets are synchronous and active low, and each needs its clock running
+while it is asserted. They are independent, and either may be asserted alone
+and in either order, because each domain samples the other's reset and both
+ends of every crossing are cleared by either. The release sequence of each is
+listed below, with edge r the first ``clk`` edge that samples ``rst_n``
+high and edge b the first ``axi_clk`` edge that samples ``axi_rst_n`` high.
+
+============= =========== ================= ==================================
+Reset         Clock       Shortest pulse    After release
+============= =========== ================= ==================================
+``rst_n``     ``clk``     5 ``clk`` cycles  loads taken from cycle r+1,
+                                            dispatch writes from cycle r+2,
+                                            first issue accepted at edge r+3,
+                                            AXI ready from the first
+                                            ``axi_clk`` edge at or after r+2
+``axi_rst_n`` ``axi_clk`` 1 ``axi_clk``     a write taken at edge b+1 and a
+                          cycle             read one edge later, while the
+                                            core keeps running
+============= =========== ================= ==================================
+
+The payload macros and their destination copies are not cleared by reset,
+so after power-up every entry must be dispatched before it is issued. The
+outcome of a transfer in flight at either reset is given in the interface
+document, section Resets at the Ports. The four-state reset simulation of
+the final netlists passes (hierarchy runs).
+
+
+Scan
+====
+
+The block has 27 full-scan chains, which never cross a clock domain. Every
+clock gate is open while ``scan_en`` is high. The chains were traced and
+shifted in the final netlists by ``make scan-check`` (hierarchy runs), with
+the lengths below.
+
+=================== =========== ========== ========= ===================
+Chains              Clock       Flops each Inverting Inputs
+=================== =========== ========== ========= ===================
+4c and 4c+1 of      ``clk``     924        no        ``scan_in[4c]``,
+cluster c                                            ``scan_in[4c+1]``
+4c+2 and 4c+3 of    ``clk``     923        yes       ``scan_in[4c+2]``,
+cluster c                                            ``scan_in[4c+3]``
+24                  ``clk``     490        no        ``scan_in[24]``
+25                  ``clk``     489        yes       ``scan_in[25]``
+26                  ``axi_clk`` 65         yes       ``scan_in[26]``
+=================== =========== ========== ========= ===================
+
+Each chain ends on ``scan_out`` of the same index. All scan ports and
+``scan_en`` are on the south edge. ``scan_en`` has a 625 ps budget and is
+held at 0 in ``func``. In ``scan_shift`` setup is met by 4,230 ps at SS
+(route 7). Inside the block ``scan_en`` reaches the cluster pins at 996 ps
+against the clusters' 625 ps budget (top global route 7), which holds only
+because ``func`` keeps it constant.
+
+
+Power
+=====
+
+Supply pins and grid
+--------------------
+
+``VDD`` and ``VSS`` are the block's only supplies. Their pins are four M9
+straps each, 4 um wide, from y 1.071 to 494.379 um. M8 and M9 carry supply
+only. The grid is listed below from the top down.
+
+======== ============== ============ ==========================================
+Layer    Width (um)     Pitch (um)   Use
+======== ============== ============ ==========================================
+M9       4.0            50           the pins, ``VDD`` at x 19.5, 69.5,
+                                     119.5 and 169.5 um, ``VSS`` at x 44.5,
+                                     94.5, 144.5 and 194.5 um (left edges)
+M8       1.6            10.8         between M7 and M9
+M7       0.544          10.8         over the whole block, landing on the
+                                     clusters' M6 strap pins
+M5, M6   0.12, 0.288    5.4          spine straps, as inside the clusters
+M1, M2   0.018          0.54         cell rails
+======== ============== ============ ==========================================
+
+Bumps and IR drop
+-----------------
+
+The IR run of route 7 feeds the grid at the planned bump sites: pads of
+16 um in columns 25 um apart, alternately ``VDD`` and ``VSS``, in rows 50 um
+apart. Each pad lands on the M9 strap of its own net and is fed at three
+points 6 um apart along it. The pad centres are below, in the block's own
+coordinates.
+
+======== ============================ ===========================================
+Net      Columns, x (um)              Rows, y (um)
+======== ============================ ===========================================
+``VDD``  21.5, 71.5, 121.5, 171.5     19.5 to 469.5 in steps of 50 (10 rows)
+``VSS``  46.5, 96.5, 146.5, 196.5     19.5 to 469.5 in steps of 50 (10 rows)
+======== ============================ ===========================================
+
+The 2.5% static drop allowed at SS is shared between the levels. Both
+measured drops are within their shares, and together they take 1.72%.
+
+============= ======== ======================= ================================
+Level         Share    Measured, SS            Run
+============= ======== ======================= ================================
+exu_cluster   1.0%     0.78% ``VDD``, 0.72%    cluster run 10
+                       ``VSS``
+exu           1.5%     0.94% (5.91 mV),        route 7
+                       worst at the supply
+                       terminals of
+                       ``g_cluster[2]``
+============= ======== ======================= ================================
+
+The drop holds only for bumps on these sites. Route 7 draws 99.42 mW at SS
+on the workload, 86.21 mW of it in the six clusters, each taken at the power
+of cluster run 10.
+
+
+Pins and Placement
+==================
+
+Pin map
+-------
+
+All signal pins sit on three edges. Their counts and spans in the hand-off
+abstract are listed below, and the east edge has none.
+
+======== ===== ========= ================ =====================================
+Edge     Pins  Layers    Span             Groups
+======== ===== ========= ================ =====================================
+North    842   M5, M7    x 80.9 to 139.1  issue, dispatch, wakeup, results,
+                         um               ``clk``, ``rst_n``
+South    211   M5, M7    x 81.0 to 139.0  load return, scan, ``scan_en``
+                         um
+West     106   M4, M6    y 327.6 to 335.6 AXI4-Lite, ``axi_clk``,
+                         um               ``axi_rst_n``
+======== ===== ========= ================ =====================================
+
+Placement and keep-outs
+-----------------------
+
+The block is placed whole as a hard macro. The hand-off views describe it
+in R0, and the bump sites above are in that frame. Its abstract obstructs
+M1 to M9 over the whole block, so no chip wire may cross it. The north and
+south pins face the spine column of the block, 60 um wide, so the
+scheduler, the reorder buffer and the load-store unit connect best from
+directly above and below it, and the AXI master from the west. Note that the
+abstract's obstructions end at x 218.97 um, which leaves a 1.08 um strip
+inside the east edge open on every layer. The strip holds no shape of the
+block, but the chip must add a routing blockage over it to keep its own
+wires out of the outline.
+
+
+Hand-off Views
+==============
+
+Contents
+--------
+
+``make handoff`` builds both levels to their final stage as ``make signoff``
+does, then writes the views into ``build/handoff`` and reads every one of
+them back. ``make handoff-views`` and ``make handoff-check`` do the last two
+steps on databases that already exist, and ``make handoff-cases`` runs each
+read-back on a spoilt input, which must fail. The manifest
+(``build/handoff/manifest.txt``) lists every view with its sha256, and the
+generators with theirs.
+
+=================== ===========================================================
+Folder              Views
+=================== ===========================================================
+``gds``             ``exu_cluster.gds``, and ``exu.gds`` with the clusters'
+                    layout merged in by the flow
+``netlist``         each level's final netlist, and ``exu_flat.v``, the
+                    ``exu_cluster`` module followed by the ``exu`` netlist,
+                    which links as one design
+``spef``            each level at SS, TT and FF, one extraction session each
+``lef``             ``exu_cluster.lef``, the abstract the top was built on,
+                    and ``exu.lef``, written from the top's database
+``lib``             each level at SS, TT and FF in ``func`` mode, with the
+                    clock arrival of the same corner beside each model
+``sdc``             each level's ``func`` and ``scan_shift`` constraints,
+                    each with a note of the budgets it holds
+``cells``           the cell list, written by the cell list script
+=================== ===========================================================
+
+The cluster's models are the flow's views that the top was built on, each
+written in a session that loads one corner alone. The top's models are
+written the same way, on the top's own parasitics with the cluster's model
+of the same corner. The parasitics are extracted with the platform's via
+resistances, as at sign-off. The kit's extraction rules hold one model, so
+the three parasitic files of a level hold the same parasitics, and the
+corner is carried by the libraries. The constraints take their port
+reference from the sign-off command's SDC helper (``at_mean_arrival``),
+which must be on hand where they are read.
+
+Read-back
+---------
+
+Each view is read back by a tool other than the one that wrote it. In the
+hand-off run, KLayout found both layouts and both abstracts at the size and
+pin count of their databases (909 and 1,161 pins) and confirmed that
+``exu.gds`` holds the cluster's 192 cells with the geometry of
+``exu_cluster.gds``. sta linked the three netlists (44,898, 17,173 and
+286,555 leaf cells), found every loaded net annotated in all six parasitic
+files, and read all four constraint files without a warning.
+
+The models were timed by sta at SS in a wrapper that places the block alone,
+with the level's ``func`` constraints, and compared with the worst setup
+slack on a port path of the level's sign-off run. The results are listed
+below, the cluster's with the constraints of cluster run 10.
+
+=============== ============ ============ =========== =========================
+Model           Model (ps)   Sign-off     Difference  Worst model path
+                             (ps)
+=============== ============ ============ =========== =========================
+exu_cluster, SS +14.8        +14.0        +0.8        ``result_data[62]``
+exu, SS         +23.9        -19.8        +43.7       ``issue_index[26]``
+=============== ============ ============ =========== =========================
+
+A model reads high at its inputs for two reasons. ``write_timing_model``
+keeps no derate in a setup value, so an input path loses the 5% derate on
+the block's own part of it, and the models are written from ideal edges,
+where sign-off drives every port, the clocks too, from a
+``BUFx2_ASAP7_75t_R``. On the ten worst ports of the top the model reads
+42.1 to 47.2 ps above sign-off, and on the cluster's ``load_data[67]``,
+whose path runs deep into the execute stage, 62.2 ps above. Outputs agree to
+within 1 ps on the cluster. The check allows 50 ps, and the chip should add
+that margin at the block's inputs or time the block flat. A change of the
+budgets without a new sign-off run fails the check, as it did in the
+hand-off run on cluster constraints newer than cluster run 10 (-88.5 ps).
+Hold was not compared, and the TT and FF models were not timed against
+sign-off.
+
+The models are abstract views. The top's model holds the clusters through
+their own models, and no model covers ``scan_shift``.
+
+
+Open Items and Estimates
+========================
+
+The items below are open in the sign-off runs and the project's own checks.
+Each is listed with its figure and run.
+
+======================== ================================================ ==================
+Item                     Figure                                           Run
+======================== ================================================ ==================
+Top setup                -19.8 ps at SS, TNS -80.1 ps on seven endpoints  route 7
+                         (section `Budgets by interface`_)
+M6 short                 one short where a scan input wire of             route 7
+                         ``g_cluster[0]`` crosses the M6 pin of
+                         ``spine_data[236]``, failing routing and LVS
+Flat timing              setup -74.9 ps at SS (TNS -2,902.5 ps) into the  hierarchy runs
+                         payload store's destination tags of
+                         ``g_cluster[5]``, -61.8 ps into the parity
+                         registers of ``g_cluster[2]``, and hold +35.5 ps
+Partition budgets        the top's arrivals at the cluster pins exceed    top global route 7
+                         the cluster's budgets: issue 827 ps against 700,
+                         spine 469 ps against 250, load buses 498 ps
+                         against 300
+Cluster ECO              the Vt swaps were chosen on the global route     cluster run 10
+                         estimate, which read 2.1 ps optimistic on the
+                         worst path
+Merged GDS               the standard cells used by both levels hold      hand-off run
+                         each shape twice in ``exu.gds``, 20,900 shapes
+                         in all, as the merge added the cluster's copies
+                         of those cells to the kit's. The DRC deck passed
+                         on this GDS in route 7.
+Reset coverage           a payload entry kept through a core reset is     bench
+                         covered only for the shortest reset pulse and an ``contract_break``
+                         entry written by the last dispatch before it
+Mutant                   ``|load_next_valid`` stuck at 1 in the cluster   cluster run 10
+                         is caught only by the cluster's entry gate
+                         bench, which the sign-off command does not count
+                         at a release
+======================== ================================================ ==================
+
+The following views and figures rest on estimates.
+
+- The payload macro ``fakeregfile_32x46`` has a typical-only Liberty view,
+  derated by 10% in the cluster's constraints, so every SS and FF timing
+  figure and every model that contains a cluster is an estimate. The macro
+  also has no layout, and its cell in ``exu_cluster.gds`` and ``exu.gds`` is
+  empty, so the block's GDS is incomplete until a layout for it exists.
+- The three parasitic files of a level come from the kit's single
+  extraction model and are not corner extractions.
+- The models and abstracts are the abstract views described in section
+  `Read-back`_, with the input margin stated there.
+- The clusters' power in the top's IR run is that of cluster run 10, not of
+  each placement's own activity.

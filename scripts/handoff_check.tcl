@@ -1,0 +1,268 @@
+# ----------------------------------------------------------------------------
+# handoff_check.tcl
+# Hand-off netlists, parasitics, models and constraints read back
+# ----------------------------------------------------------------------------
+
+# Run by sta from scripts/handoff.mk. HANDOFF_CHECK is netlist, spef, sdc or
+# timing; HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
+# HANDOFF_TOP give the design.
+
+proc fail {message} {
+    puts "FAIL handoff $::check: $message"
+    exit 1
+}
+
+proc require {names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    }
+}
+
+proc require_files {names} {
+    require $names
+    foreach name $names {
+        foreach file $::env($name) {
+            if {![file readable $file]} { fail "$name $file is missing" }
+        }
+    }
+}
+
+# Runs a command and returns what it printed, which the caller judges.
+proc captured {command} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $command} message]
+    set text [sta::redirect_string_end]
+    if {$status} { fail "$command: $message" }
+    return $text
+}
+
+set check [expr {[info exists ::env(HANDOFF_CHECK)] ? $::env(HANDOFF_CHECK) : "check"}]
+require {HANDOFF_CHECK HANDOFF_TOP}
+require_files {HANDOFF_LIBERTY HANDOFF_NETLIST}
+set check "$::env(HANDOFF_CHECK) [file tail $::env(HANDOFF_NETLIST)]"
+
+# ============================================================================
+# Design
+# ============================================================================
+# The first library read sets the session's units, so the kit's cells (ps,
+# fF) come first. Tap, filler and decap cells are absent from the netlists;
+# any other unresolved cell fails the read.
+suppress_msg 1212
+foreach liberty $::env(HANDOFF_LIBERTY) {
+    read_liberty $liberty
+}
+set text [captured {read_verilog $::env(HANDOFF_NETLIST)}]
+append text [captured {link_design $::env(HANDOFF_TOP)}]
+
+set unlinked {}
+set leaves 0
+foreach instance [get_cells -hierarchical *] {
+    if {[get_property $instance is_hierarchical]} continue
+    incr leaves
+    if {[$instance liberty_cell] eq "NULL"} {
+        dict lappend unlinked [get_property $instance ref_name] [get_full_name $instance]
+    }
+}
+dict for {reference instances} $unlinked {
+    fail "[llength $instances] instances of $reference are unlinked, first [lindex $instances 0]"
+}
+foreach line [split $text "\n"] {
+    if {[regexp {(?i)warning|error} $line]} { fail "link: $line" }
+}
+
+# HANDOFF_CHILDREN names a block with its count and whether its instances
+# must be hierarchical (netlist) or leaf cells (model).
+if {[info exists ::env(HANDOFF_CHILDREN)] && $::env(HANDOFF_CHILDREN) ne ""} {
+    lassign $::env(HANDOFF_CHILDREN) child expected kind
+    set found [get_cells -quiet -hierarchical -filter "ref_name == $child" *]
+    if {[llength $found] != $expected} { fail "[llength $found] instances of $child, $expected expected" }
+    foreach instance $found {
+        if {[get_property $instance is_hierarchical] != ($kind eq "netlist")} {
+            fail "[get_full_name $instance] is not linked to the $child $kind"
+        }
+    }
+}
+
+# ============================================================================
+# Netlist
+# ============================================================================
+if {$::env(HANDOFF_CHECK) eq "netlist"} {
+    if {$leaves == 0} { fail "no leaf instance" }
+    puts "PASS handoff $check: $::env(HANDOFF_TOP) linked, $leaves leaf instances, every one with a library cell"
+    exit 0
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# Every driver with a load must be annotated. Ties and drivers without a
+# load (dummy clock loads, unread ports) carry no delay and are let through.
+if {$::env(HANDOFF_CHECK) eq "spef"} {
+    require_files {HANDOFF_SPEF}
+    set check "spef [file tail $::env(HANDOFF_SPEF)]"
+    set text [captured {read_spef $::env(HANDOFF_SPEF)}]
+    foreach line [split $text "\n"] {
+        if {[regexp {(?i)warning|error} $line]} { fail "read_spef: $line" }
+    }
+    set text [captured {report_parasitic_annotation -report_unannotated}]
+    if {[regexp -all {Found \d+} $text] != 2} { fail "report_parasitic_annotation gave no count" }
+    set missing {}
+    set driver ""
+    foreach line [split $text "\n"] {
+        if {![regexp {^( +)(\S+)$} $line -> indent name]} continue
+        if {[string length $indent] == 1} {
+            set driver $name
+            set pins [get_pins -quiet $name]
+            set net  [expr {$pins eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pins]}]
+            if {$net eq "" || $net eq "NULL"} continue
+            if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq "" &&
+                [get_ports -quiet -of_objects $net -filter "direction == output"] eq ""} continue
+        }
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $driver]]
+        if {$cell ne "" && [regexp {^TIE(HI|LO)} [get_property $cell ref_name]]} continue
+        lappend missing $name
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] loaded pins have no parasitics, first [lindex $missing 0]"
+    }
+    regexp {Found (\d+) unannotated} $text -> unloaded
+    puts "PASS handoff $check: every loaded net of $::env(HANDOFF_TOP) annotated ($unloaded drivers without a load)"
+    exit 0
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The SDC must read without a warning, which is how sta reports a name that
+# matches nothing. What the timer then holds is written for the budget note.
+require_files {HANDOFF_SDC}
+if {$::env(HANDOFF_CHECK) eq "sdc"} {
+    require {HANDOFF_EFFECTIVE}
+    set check "sdc [file tail $::env(HANDOFF_SDC)]"
+    set text [captured {read_sdc $::env(HANDOFF_SDC)}]
+    foreach line [split $text "\n"] {
+        if {[regexp {(?i)warning|error} $line]} { fail $line }
+    }
+    write_sdc -no_timestamp -digits 1 $::env(HANDOFF_EFFECTIVE)
+    puts "PASS handoff $check: read against $::env(HANDOFF_TOP) without a warning, [llength [get_ports *]] ports"
+    exit 0
+}
+
+# ============================================================================
+# Model timing against the sign-off run
+# ============================================================================
+# The wrapper's one instance is the model, and its clock pin is the only
+# register the constraints find, so their budgets would count from that pin.
+# At sign-off they count from the register nearest the mean clock arrival,
+# whose early and late arrivals the model session wrote beside the model.
+# sta takes that register's late arrival for a setup budget and its early
+# arrival for a hold budget, on inputs and outputs alike, so every input
+# delay is moved later and every output delay earlier by the same arrival.
+if {$::env(HANDOFF_CHECK) ne "timing"} { fail "unknown check $::env(HANDOFF_CHECK)" }
+require_files {HANDOFF_INSERTION HANDOFF_SIGNOFF}
+require {HANDOFF_TOLERANCE_PS HANDOFF_CHILDREN}
+set check "timing [file tail [lindex $::env(HANDOFF_LIBERTY) end]]"
+
+set insertion {}
+set handle [open $::env(HANDOFF_INSERTION)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\S+$} $line -> name mean early late]} {
+        fail "unparsed insertion line: $line"
+    }
+    dict set insertion $name [list $early $late]
+}
+close $handle
+if {![dict size $insertion]} { fail "no clock in $::env(HANDOFF_INSERTION)" }
+
+# The model carries the clock insertion as an early and a late clock tree
+# path on each clock pin, and the port timing as setup and clock-to-output
+# arcs.
+set block [get_cells -filter "ref_name == [lindex $::env(HANDOFF_CHILDREN) 0]" *]
+set roles {}
+foreach arcs [[$block liberty_cell] timing_arc_sets] {
+    dict set roles [$arcs role] [[$arcs to] bus_name] 1
+}
+foreach name [dict keys $insertion] {
+    foreach side {min max} {
+        if {![dict exists $roles "$side clock tree path" $name]} { fail "clock $name has no clock tree path ($side) in the model" }
+    }
+}
+foreach role {setup "Reg Clk to Q"} {
+    if {![dict exists $roles $role]} { fail "the model has no $role arc" }
+}
+set arc_count "[dict size [dict get $roles setup]] inputs with setup arcs, [dict size [dict get $roles {Reg Clk to Q}]] clocked outputs"
+
+proc shifted {command args} {
+    set at 0
+    while {$at < [llength $args]} {
+        set word [lindex $args $at]
+        if {$word in {-clock -reference_pin}} { incr at 2; continue }
+        if {[string match -* $word] && ![string is double $word]} { incr at; continue }
+        break
+    }
+    set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+    if {![dict exists $::insertion $clock]} { fail "$command on clock '$clock', which has no insertion" }
+    lassign [dict get $::insertion $clock] early late
+    set hold [expr {"-min" in $args}]
+    if {$hold == ("-max" in $args)} { fail "$command $args names neither -max nor -min alone" }
+    set shift [expr {$hold ? $early : $late}]
+    if {$command eq "set_output_delay"} { set shift [expr {-$shift}] }
+    lset args $at [expr {[lindex $args $at] + $shift}]
+    real_$command {*}$args
+}
+rename set_input_delay real_set_input_delay
+rename set_output_delay real_set_output_delay
+proc set_input_delay {args} { shifted set_input_delay {*}$args }
+proc set_output_delay {args} { shifted set_output_delay {*}$args }
+
+set ::clock_tree_built 1
+set text [captured {read_sdc $::env(HANDOFF_SDC)}]
+foreach line [split $text "\n"] {
+    if {[regexp {(?i)warning|error} $line]} { fail $line }
+}
+
+# The sign-off figure is its worst setup slack on a path that starts or ends
+# at a port, the only paths a model holds.
+set handle [open $::env(HANDOFF_SIGNOFF)]
+set ports {}
+foreach line [split [read $handle] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} continue
+    if {[llength $fields] != 7} { fail "unparsed sign-off line: $line" }
+    lassign $fields - - role at_port slack endpoint startpoint
+    set port [expr {$at_port == 1 ? $endpoint : $startpoint}]
+    if {[string first / $port] >= 0} continue
+    set slack [expr {$slack * 1000.0}]
+    if {![dict exists $ports $port] || $slack < [dict get $ports $port]} { dict set ports $port $slack }
+}
+close $handle
+if {![dict size $ports]} { fail "no port path in $::env(HANDOFF_SIGNOFF)" }
+set ranked [lsort -real -stride 2 -index 1 $ports]
+set signoff [lindex $ranked 1]
+
+set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+if {![llength $paths]} { fail "no setup path" }
+set worst [get_property [lindex $paths 0] slack]
+report_checks -path_delay max -digits 1 -format full_clock_expanded
+
+# The ten ports worst at sign-off, each with its worst model path, show how
+# far the model strays port by port. They are reported, not judged.
+puts [format "%-28s %10s %10s %8s" port "sign-off" model difference]
+foreach {port slack} [lrange $ranked 0 19] {
+    set object [get_ports $port]
+    set through [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+    set found [find_timing_paths $through $object -path_delay max]
+    if {![llength $found]} {
+        puts [format "%-28s %10.1f %10s" $port $slack "no path"]
+        continue
+    }
+    set model [get_property [lindex $found 0] slack]
+    puts [format "%-28s %10.1f %10.1f %+8.1f" $port $slack $model [expr {$model - $slack}]]
+}
+
+set difference [expr {$worst - $signoff}]
+set verdict [expr {abs($difference) <= $::env(HANDOFF_TOLERANCE_PS) ? "PASS" : "FAIL"}]
+puts [format "%s handoff %s: setup WNS %.1f ps against %.1f ps at sign-off on port paths, %+.1f ps (tolerance %s ps), %s" \
+    $verdict $check $worst $signoff $difference $::env(HANDOFF_TOLERANCE_PS) $arc_count]
+exit [expr {$verdict ne "PASS"}]

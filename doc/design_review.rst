@@ -20,7 +20,9 @@ through the plan from three sides: ordinary operation, limits and mode
 changes, and the budgets. The table below keeps one row per finding with its
 failing case, its severity, the fix now in the specification or the reason for
 none, and the run or test that covers it. A second review of the plan, made
-after the first full pass of the design, added findings R13 to R16.
+after the first full pass of the design, added findings R13 to R16. The
+change that copied the spine registers by row and set the cluster port budgets
+from the routed top was reviewed in the same way and added R17 to R22.
 
 Bench runs are named by their ``+test`` argument. Flow runs are named by level
 and stage. Cycles are counted as in the specification: an issue accepted at
@@ -201,3 +203,66 @@ edge n is in P in cycle n, R in n+1, E in n+2, W in n+3 and S in n+4.
        asserted at every new producer, allocator at the rule's limit),
        ``contract_break`` (OR read back from the copy that took both writes,
        early reader held twice)
+   * - R17
+     - The issue group's outputs may leave the cluster pin at 490 ps. The
+       routed top takes 262 ps from the south-east cluster to the north
+       ports, so they reach a port at 752 ps against 650 ps (1250 less the
+       560 ps output budget and 40 ps of uncertainty).
+     - high
+     - The output budget becomes 840 ps (pin by 410). At route 7 the cluster
+       drove these pins by 347 ps and the top took them up to 413 ps.
+     - ``make boundary-budgets`` (cluster outputs against the top's latest
+       time), the cluster's sign-off port budgets
+   * - R18
+     - Four input groups have negative total slack at route 7 (issue -75,
+       dispatch -42, load data -60, load tags across the die -45 ps), so any
+       split of the cycle between the levels misses on one side.
+     - high
+     - Recovered by the slew limit at the cluster inputs, the earliest-arrival
+       budgets that cut the cluster's input padding, the cluster closed
+       against the tighter latest budgets, and the spine copies for the
+       spine groups. Groups still missing stay open in the sign-off's pending
+       list with their figure.
+     - ``make boundary-budgets`` and ``make flat-timing`` on the routed
+       levels
+   * - R19
+     - A row copy sits 30 um from its pins, so at FF the earliest spine
+       arrival is about -12 ps against the cluster's clock with 40 ps of skew
+       allowed between top and cluster registers. An earliest budget of 0
+       needs hold cells at the top on the net that also feeds the bypass into
+       the ALU.
+     - medium
+     - The spine groups' earliest budget is -45 ps, so the cluster pads the
+       short write-through path on its own side, and the top's hold repair
+       against the fast view owns every other earliest budget.
+     - ``make boundary-budgets`` at FF, the top's hold check on the fast view,
+       ``make flat-timing`` at FF
+   * - R20
+     - A view characterized at one input slew is safe on one side only: the
+       slow view's hold values at 80 ps are optimistic for a faster input,
+       and a cluster closed with a ``BUFx2`` driver shows less setup slack in
+       a view taken at 80 ps.
+     - medium
+     - Hold is signed off at FF on the fast view, taken at a step edge. The
+       slow view's hold at SS is left at 80 ps, where the top's hold margins
+       are large. The cluster's clock pin takes 30 ps in every view.
+     - the top's hold check at SS and FF, ``make flat-timing`` at both
+       corners
+   * - R21
+     - The three copies of a spine register have the same inputs, and
+       synthesis merges such registers, which would undo the copies without
+       a failing test.
+     - medium
+     - The copies sit in three instances of the spine module, which the
+       top's hierarchical synthesis keeps apart. The top's placement stage
+       stops unless each of the 18 banks has its 73 flops.
+     - the top's placement stage (FLW-0914, 1,314 spine flops), the top's
+       cell count
+   * - R22
+     - The wire table gives 95 ps for a row copy where its own terms add to
+       108 ps, the peer-result allowance is 400 ps rather than 250, the scan
+       row reads as a miss without saying that ``scan_en`` is held in
+       ``func``, and the cell plan lacks the 876 flops and 12 clock gates.
+     - low
+     - Corrected in the specification.
+     - review of the specification

@@ -43,7 +43,7 @@ Cross-cluster dependent chain   1 operation per 2 cycles
 Issue to ``result_*``           4 cycles, 5 with one interlock hold
 Register file entries           ENTRIES = 48 (planned), 7-bit tags
 Payload store                   32 x 46 bits per cluster, one macro
-Cells                           about 27,800 per cluster, 11,000 at the top
+Cells                           about 27,800 per cluster, 11,900 at the top
                                 (planned)
 Library and corner              ASAP7, SS 0.63 V 100 C for setup and power
 =============================== ==========================================
@@ -426,10 +426,19 @@ Top Level
 Result spine and tag distribution
 ---------------------------------
 
-The spine holds six 73-bit result registers. Register c is written from
-cluster c's ``result_*`` in every cycle. It drives the spine inputs of the five
-other clusters and the block's ``result_valid[c]``, ``result_tag`` and
-``result_data`` ports.
+The spine holds six 73-bit result registers, and each is kept in three
+copies, one for each cluster row. Every copy of register c is written from
+cluster c's ``result_*`` in the same cycle, so the copies always hold the same
+value. The copy of a row drives the spine inputs of the clusters in that row,
+other than cluster c itself. The north row's copy also drives the block's
+``result_valid[c]``, ``result_tag`` and ``result_data`` ports and the register
+block. The 18 banks hold 1,314 flops with one clock gate each.
+
+The copies are placed level with the spine pins of their own row, 30 um
+from the pin edge, so the broadcast crosses the spine and never runs along a
+cluster. The result leg from cluster c to the farthest copy runs two row
+pitches, which fits in the about 750 ps that the result output budget leaves
+it (section `Cluster port budgets`_).
 
 Every valid bit of a pipeline, spine, result or load register is clocked in
 every cycle. Only the tag, data and parity behind it are gated by the incoming
@@ -711,8 +720,9 @@ Top
 The scheduler and reorder-buffer pins are on the north edge, the load and scan
 pins on the south edge and the AXI pins on the west edge, in the channel
 between the north and middle west clusters. The ``clk`` port is at the north
-end of the spine. The result spine registers sit at the spine's mid-height, so
-that their distance to the six clusters is balanced. The load registers sit
+end of the spine. The result spine registers sit in three copies, each level
+with the spine pins of one cluster row (section `Result spine and tag
+distribution`_). The load registers sit
 lower on the spine, about 150 um from the south edge, where the load input path
 and the broadcast to the north row balance. The load tags cross the die
 unregistered to the north row's select registers, so that path is built in
@@ -809,8 +819,11 @@ Entry-dependent cells       22,420       30,050       477 per entry
 Fixed part                  5,350        5,350        ALU, control,
                                                       payload, bypass
 Cluster, before repeaters   27,800       35,400
-Block (6 clusters + top)    177,800      223,400      top 11,000
+Block (6 clusters + top)    178,700      224,300      top 11,900
 =========================== ============ ============ ====================
+
+The top's 11,900 include the 876 flops and 12 clock gates of the second and
+third copies of the spine registers.
 
 The requirement's 28,000 cells per cluster therefore lands at ENTRIES = 48,
 the bottom of the allowed range, and ENTRIES = 48 is the planned value. If the
@@ -848,80 +861,129 @@ branch.
 Cluster port budgets
 --------------------
 
-Each cluster port budget follows from the top port budget or the peer
-cluster's launch, plus an allowance for the top wiring: 200 ps to the issue
-and wakeup group at the north end, 250 ps between peers for the result and
-pending tags, 200 ps from the spine registers, and 250 ps from the load
-registers and for the load tags that cross the die unregistered.
-An output delay is 1250 ps less the time by which the cluster must drive its
-pin. Input delays count from the mean clock arrival at the cluster's registers.
+Each cluster port budget gives the latest and the earliest time at which the
+top delivers an input, and the time by which the cluster must drive an output.
+Input delays count from the mean clock arrival at the cluster's registers, and
+an output delay is 1250 ps less the time by which the cluster must drive its
+pin. Every port has 5000 ps in ``scan_shift``.
 
-The budgets given to ``exu_cluster`` are listed below. Every minimum (hold)
-delay is 0, and every port has 5000 ps in ``scan_shift``.
+The first budgets followed from the top port budgets plus a wire allowance
+for each group (200 ps to the issue group, 250 ps between peers, 200 ps from
+the spine registers, 250 ps from the load registers). The first routed top
+missed them on six groups, so the budgets below were measured on the routed
+top through the linked clusters (``make boundary-budgets``, top route 7 on
+cluster run 10) and set between the top's arrival and what the cluster takes.
+Two structural changes came with them. The spine registers were copied by
+row, which takes about 180 ps off the spine buses, and every cluster input
+was given an 80 ps slew limit (section `Cluster views`_), since the top had
+left up to 520 ps of slew at cluster pins, unseen by timing on the views.
 
-+------------------------------------------+--------+--------+------------------------------+
-| Cluster port group                       | Kind   | Delay  | Derivation                   |
-|                                          |        | (ps)   |                              |
-+==========================================+========+========+==============================+
-| ``issue_valid``, ``issue_index``,        | input  | 700    | top 500 + 200 wire           |
-| ``dispatch_*``                           |        |        |                              |
-+------------------------------------------+--------+--------+------------------------------+
-| ``issue_ready``, ``issue_hold``,         | output | 760    | pin by 490, + 200 wire = top |
-| ``wakeup_*``                             |        |        | 690 (560 output)             |
-+------------------------------------------+--------+--------+------------------------------+
-| ``result_*``                             | output | 1000   | pin by 250 for the peers'    |
-|                                          |        |        | select                       |
-+------------------------------------------+--------+--------+------------------------------+
-| ``pending_*``                            | output | 800    | pin by 450                   |
-+------------------------------------------+--------+--------+------------------------------+
-| ``peer_pending_*``                       | input  | 700    | peer pin 450 + 250 wire      |
-+------------------------------------------+--------+--------+------------------------------+
-| ``peer_result_*``                        | input  | 500    | peer pin 250 + 250 wire      |
-+------------------------------------------+--------+--------+------------------------------+
-| ``spine_*``                              | input  | 250    | spine clock-to-Q about 50 +  |
-|                                          |        |        | 200 wire                     |
-+------------------------------------------+--------+--------+------------------------------+
-| ``load_valid``, ``load_tag``,            | input  | 300    | load clock-to-Q about 50 +   |
-| ``load_data``, ``load_parity``           |        |        | 250 wire                     |
-+------------------------------------------+--------+--------+------------------------------+
-| ``load_next_*``                          | input  | 875    | top 625 + 250 wire           |
-+------------------------------------------+--------+--------+------------------------------+
-| ``cluster_enable``, ``debug_valid``,     | input  | 400    | top register + wire          |
-| ``debug_tag``, ``parity_inject``,        |        |        |                              |
-| ``rst_n``                                |        |        |                              |
-+------------------------------------------+--------+--------+------------------------------+
-| ``debug_done``, ``debug_data``,          | output | 800    | to top registers             |
-| ``debug_parity_error``,                  |        |        |                              |
-| ``parity_error_*``                       |        |        |                              |
-+------------------------------------------+--------+--------+------------------------------+
-| ``scan_en``, ``scan_in``, ``scan_out``   | both   | 625    | half period, as at the top   |
-+------------------------------------------+--------+--------+------------------------------+
+The budgets given to ``exu_cluster`` are listed below. For each input group
+the table gives the latest arrival at route 7 and the latest arrival that the
+cluster of run 10 took there, which is the arrival plus the slack of its
+tightest path. A group closes when the top's arrival is within the budget and
+the cluster takes the budget.
 
-The wire estimates behind these allowances are listed below for the worst
-cluster instance. The distances use the planned die and the pin placement of
-section `Floorplan`_.
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| Cluster port group                   | Kind   | Latest | Earli- | Route 7   | Cluster   | Derivation                   |
+|                                      |        | (ps)   | est    | arrival   | took (ps) |                              |
+|                                      |        |        | (ps)   | (ps)      |           |                              |
++======================================+========+========+========+===========+===========+==============================+
+| ``issue_valid``, ``issue_index``     | input  | 760    | 25     | 767       | 692       | north port 500 + 260 to the  |
+|                                      |        |        |        |           |           | south-east cluster           |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``dispatch_*``                       | input  | 860    | 35     | 847       | 805       | north port 500 + 360 to the  |
+|                                      |        |        |        |           |           | far payload bits             |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``issue_ready``, ``issue_hold``,     | output | 840    |        |           |           | pin by 410; the top took     |
+| ``wakeup_*``                         |        |        |        |           |           | 413 at route 7               |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``result_*``                         | output | 1000   |        |           |           | pin by 250 for the peers'    |
+|                                      |        |        |        |           |           | select                       |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``pending_*``                        | output | 800    |        |           |           | pin by 450                   |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``peer_pending_*``                   | input  | 700    | 60     | 567       | 892       | peer pin 450 + 250 wire      |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``peer_result_*``                    | input  | 650    | 60     | 633       | 817       | peer pin 250 + 400 across    |
+|                                      |        |        |        |           |           | the die                      |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``spine_valid``, ``spine_tag``       | input  | 450    | -45    | 436       | 504       | row copy, clock-to-Q and     |
+|                                      |        |        |        |           |           | the tag compare's own margin |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``spine_data``, ``spine_parity``     | input  | 280    | -45    | 392       | 318       | row copy, 30 um from its     |
+|                                      |        |        |        |           |           | pins                         |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``load_valid``, ``load_tag``         | input  | 480    | 50     | 441       | 520       | load register + 250 wire,    |
+|                                      |        |        |        |           |           | tag compare's own margin     |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``load_data``, ``load_parity``       | input  | 300    | 35     | 374       | 314       | clock-to-Q about 50 + 250    |
+|                                      |        |        |        |           |           | wire, the bypass into the    |
+|                                      |        |        |        |           |           | ALU allows no more           |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``load_next_*``                      | input  | 930    | 40     | 970       | 925       | south port 625 + 305 across  |
+|                                      |        |        |        |           |           | the die                      |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``rst_n``                            | input  | 400    | 100    | 342       | 1005      | top register + wire          |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``cluster_enable``, ``debug_valid``, | input  | 400    | 35     | 383       | 856       | top register + wire          |
+| ``debug_tag``, ``parity_inject``     |        |        |        |           |           |                              |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``debug_done``, ``debug_data``,      | output | 800    |        |           |           | to top registers             |
+| ``debug_parity_error``,              |        |        |        |           |           |                              |
+| ``parity_error_*``                   |        |        |        |           |           |                              |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+| ``scan_en``, ``scan_in``,            | both   | 625    | 0      | 998       | 992       | half period, as at the top   |
+| ``scan_out``                         |        |        |        |           |           |                              |
++--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+
+The earliest arrivals are the top's own at FF, less about 10 ps (route 7: issue
+35, dispatch 44, peer tags 78, load tags 64, load data 47, load tags across the
+die 56, reset 135, control 45 ps). With a budget above 0 the cluster pads its
+inputs less for hold, and its fast view asks the top for that much more, which
+the top's hold repair on the fast view keeps. A spine copy sits beside its
+pins, and with 40 ps of skew allowed between top and cluster registers its
+earliest arrival at FF is about -12 ps. The spine groups therefore take
+-45 ps, so the cluster pads the short write-through into its operand
+registers, and the top need not pad the net that also feeds the bypass into
+the ALU.
+
+The load data and spine data reach the ALU through the bypass in E, the
+cluster's longest path, so the cluster takes no more than about 315 ps on
+them. The top's load registers are held at about 150 um from the south edge by
+the load input path below, so the load data budget stays at 300 ps and the
+top's wiring must meet it. Four groups had negative total slack at route 7
+(issue -75, dispatch -42, load data -60 and the load tags across the die
+-45 ps), so they close only if the top's wiring comes near the estimates
+below and the cluster takes the tighter budgets. The top's ``func`` mode holds
+``scan_en`` at 0, so the scan ports carry no function there and are timed in
+``scan_shift``.
+
+The wire estimates are listed below for the worst cluster instance, against
+the allowance that the budgets above leave the top. The distances use the
+planned die and the pin placement of section `Floorplan`_. The spine row
+gives the estimate for one row copy.
 
 +----------------------+----------------------------------+-------------+---------+---------+
 | Path                 | Worst instance and distance      | Estimate    | Allowed | Margin  |
 +======================+==================================+=============+=========+=========+
-| north port to issue  | south row, 325 um M7 + 30 um M6  | 190 ps      | 200 ps  | +10 ps  |
+| north port to issue  | south row, 325 um M7 + 30 um M6  | 190 ps      | 260 ps  | +70 ps  |
 | pins, and back       |                                  |             |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
-| north port to issue  | middle row, 173 um M7 + 30 um M6 | 120 ps      | 200 ps  | +80 ps  |
+| north port to issue  | middle row, 173 um M7 + 30 um M6 | 120 ps      | 260 ps  | +140 ps |
 | pins, and back       |                                  |             |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
-| peer ``result`` and  | north-west to south-east, 305 um | 195 ps      | 250 ps  | +55 ps  |
-| ``pending`` tags     | M7 + 60 um M6                    |             |         |         |
+| peer ``result`` and  | north-west to south-east, 305 um | 195 ps      | 250 and | +55 ps  |
+| ``pending`` tags     | M7 + 60 um M6                    |             | 400 ps  |         |
 +----------------------+----------------------------------+-------------+---------+---------+
-| spine register to    | mid-height to the far end of a   | 190 ps with | 250 ps  | +60 ps  |
-| ``spine_*``          | north or south cluster, 223 um   | clock-to-Q  |         |         |
-|                      | M7 + 30 um M6                    |             |         |         |
+| spine register to    | row copy to its own row's pins,  | 108 ps with | 280 ps  | +172 ps |
+| ``spine_*``          | 30 um M6 and up to 40 um M7      | clock-to-Q  |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
 | load register to     | 150 um from the south edge to    | 225 ps with | 300 ps  | +75 ps  |
 | load buses           | the far end of a north cluster,  | clock-to-Q  |         |         |
 |                      | 295 um M7 + 30 um M6             |             |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
-| south port to        | to the middle of a north         | 213 ps (188 | 250 ps  | +37 ps  |
+| south port to        | to the middle of a north         | 213 ps (188 | 305 ps  | +92 ps  |
 | ``load_next_*``      | cluster, 375 um M7 + 30 um M6    | ps in SLVT) |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
 | top registers to     | register block by the west       | 195 ps with | 400 ps  | +205 ps |
@@ -929,18 +991,34 @@ section `Floorplan`_.
 |                      | um M7 + 30 um M6                 |             |         |         |
 +----------------------+----------------------------------+-------------+---------+---------+
 
-The first estimate allowed 150 ps for the issue group and 200 ps between
-peers, which left the south row 40 ps short and the peer tags 5 ps over, a
-margin that the 5% net derate takes. The allowances were raised to 200 ps and
-250 ps, so the cluster budgets above are tighter by 50 ps on those groups and
-every row of the table has a positive margin. The figures are to be measured
-in the first placement of ``exu`` and then in flat timing across the
-hierarchy.
+The routed top took more than these estimates on every long path: 262 ps from
+the north ports to the south-east cluster, 347 ps from the south ports to a
+north cluster and 440 ps from the mid-height spine registers to the far
+clusters (route 7 and its global route). Repeaters on the routed wires came
+every 50 to 100 um on M4 to M6 rather than every 150 um on M7.
 
 The load input path has its own margin. The port arrives at 625 ps, the 150 um
 to the load register take about 95 ps and the align, sign and parity logic
 about 415 ps at RVT, so data reaches the register at about 1135 ps against
 1185 ps (1250 less 40 ps of uncertainty and about 25 ps of setup).
+
+Cluster views
+-------------
+
+The top is placed, routed and signed off on views of the routed cluster: its
+abstract LEF and one Liberty view for each corner, each written in a session
+with only that corner's libraries and the cluster's SPEF. A view's setup and
+hold values at an input are single numbers, taken at the input slew of the
+session. The slow and typical views take 80 ps, so their setup values hold for
+any slew up to that, and the fast view takes a step edge, so its hold values
+hold for any slew. Every data input of every view carries a max_transition of
+80 ps, which the top's repair and its sign-off enforce. The clusters' own
+closure keeps the driving cell of the sign-off contract (``BUFx2``).
+
+The abstract covers M1 to M6 over the whole cluster, pins included. A via from
+M7 down to a pin can only land at that pin, so the top keeps M7 out of a
+0.24 um strip over each pin edge. Without it the router ran long M7 routes
+over the west column's pins and left M6 shorts where they turned.
 
 
 Verification

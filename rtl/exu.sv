@@ -99,28 +99,35 @@ module exu
   // --------------------------------------------------------------------------
   // Result spine
   // --------------------------------------------------------------------------
-  logic [CLUSTERS-1:0]              spine_valid;
-  logic [CLUSTERS*TAG_BITS-1:0]     spine_tag;
-  logic [CLUSTERS*DATA_BITS-1:0]    spine_data;
-  logic [CLUSTERS-1:0]              spine_parity;
+  // One copy of the spine registers for each cluster row, placed level with
+  // that row's pins, so the broadcast to the peers crosses the spine only.
+  // The result ports and the register block take the north row's copy.
+  localparam int ROWS = 3;
 
-  exu_spine u_spine (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .result_valid  (cluster_result_valid),
-    .result_tag    (cluster_result_tag),
-    .result_data   (cluster_result_data),
-    .result_parity (cluster_result_parity),
-    .spine_valid   (spine_valid),
-    .spine_tag     (spine_tag),
-    .spine_data    (spine_data),
-    .spine_parity  (spine_parity)
-  );
+  logic [ROWS-1:0][CLUSTERS-1:0]           spine_valid;
+  logic [ROWS-1:0][CLUSTERS*TAG_BITS-1:0]  spine_tag;
+  logic [ROWS-1:0][CLUSTERS*DATA_BITS-1:0] spine_data;
+  logic [ROWS-1:0][CLUSTERS-1:0]           spine_parity;
 
-  assign result_valid = spine_valid;
-  assign result_tag   = spine_tag;
-  assign result_data  = spine_data;
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    exu_spine u_spine (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .result_valid  (cluster_result_valid),
+      .result_tag    (cluster_result_tag),
+      .result_data   (cluster_result_data),
+      .result_parity (cluster_result_parity),
+      .spine_valid   (spine_valid[r]),
+      .spine_tag     (spine_tag[r]),
+      .spine_data    (spine_data[r]),
+      .spine_parity  (spine_parity[r])
+    );
+  end
+
+  assign result_valid = spine_valid[0];
+  assign result_tag   = spine_tag[0];
+  assign result_data  = spine_data[0];
 
   // --------------------------------------------------------------------------
   // Load path
@@ -219,18 +226,21 @@ module exu
     .debug_parity_error (debug_parity_error),
     .parity_error_valid (parity_error_valid),
     .parity_error_tag   (parity_error_tag),
-    .spine_valid        (spine_valid),
-    .spine_tag          (spine_tag),
-    .spine_data         (spine_data),
-    .spine_parity       (spine_parity)
+    .spine_valid        (spine_valid[0]),
+    .spine_tag          (spine_tag[0]),
+    .spine_data         (spine_data[0]),
+    .spine_parity       (spine_parity[0])
   );
 
   // --------------------------------------------------------------------------
   // Clusters
   // --------------------------------------------------------------------------
   // Peer slot j of cluster c is cluster (c + 1 + j) mod 6, for the spine, the
-  // unregistered result tags and the pending tags alike.
+  // unregistered result tags and the pending tags alike. Cluster c stands in
+  // row c mod 3 and reads that row's spine copy.
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+    localparam int R = c % ROWS;
+
     logic [PEERS-1:0]           peer_spine_valid;
     logic [PEERS*TAG_BITS-1:0]  peer_spine_tag;
     logic [PEERS*DATA_BITS-1:0] peer_spine_data;
@@ -245,10 +255,10 @@ module exu
     for (genvar j = 0; j < PEERS; j++) begin : g_peer
       localparam int P = (c + 1 + j) % CLUSTERS;
 
-      assign peer_spine_valid[j]                       = spine_valid[P];
-      assign peer_spine_tag[j*TAG_BITS +: TAG_BITS]    = spine_tag[P*TAG_BITS +: TAG_BITS];
-      assign peer_spine_data[j*DATA_BITS +: DATA_BITS] = spine_data[P*DATA_BITS +: DATA_BITS];
-      assign peer_spine_parity[j]                      = spine_parity[P];
+      assign peer_spine_valid[j]                       = spine_valid[R][P];
+      assign peer_spine_tag[j*TAG_BITS +: TAG_BITS]    = spine_tag[R][P*TAG_BITS +: TAG_BITS];
+      assign peer_spine_data[j*DATA_BITS +: DATA_BITS] = spine_data[R][P*DATA_BITS +: DATA_BITS];
+      assign peer_spine_parity[j]                      = spine_parity[R][P];
       assign peer_result_valid[j]                      = cluster_result_valid[P];
       assign peer_result_tag[j*TAG_BITS +: TAG_BITS]   = cluster_result_tag[P*TAG_BITS +: TAG_BITS];
       assign peer_pending_r_valid[j]                   = pending_r_valid[P];

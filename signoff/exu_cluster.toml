@@ -39,23 +39,32 @@ plusargs  = ["+test=idle_gate"]
 timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------- port budgets
-# Derived from the top's budgets and the top wiring allowances in the specification
-# (section on partition budgets). Outputs give the external part of the cycle.
+# The cluster port budgets of the specification: each input's latest and
+# earliest arrival, and the external part of the cycle at each output.
+[[timing.port]]
+name      = "issue_valid"
+modes     = ["func"]
+input_ns  = [0.025, 0.760]
+
+[[timing.port]]
+name      = "issue_index*"
+modes     = ["func"]
+input_ns  = [0.025, 0.760]
+
 [[timing.port]]
 name      = "issue_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.760]
+output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name     = "dispatch_*"
 modes    = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.035, 0.860]
 
 [[timing.port]]
 name      = "wakeup_*"
 modes     = ["func"]
-output_ns = [0.0, 0.760]
+output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name      = "result_*"
@@ -70,49 +79,69 @@ output_ns = [0.0, 0.800]
 [[timing.port]]
 name     = "peer_pending_*"
 modes    = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.060, 0.700]
 
 [[timing.port]]
 name     = "peer_result_*"
 modes    = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.060, 0.650]
+
+[[timing.port]]
+name     = "spine_valid"
+modes    = ["func"]
+input_ns = [-0.045, 0.450]
+
+[[timing.port]]
+name     = "spine_tag*"
+modes    = ["func"]
+input_ns = [-0.045, 0.450]
 
 [[timing.port]]
 name     = "spine_*"
 modes    = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [-0.045, 0.280]
 
 [[timing.port]]
 name     = "load_next_*"
 modes    = ["func"]
-input_ns = [0.0, 0.875]
+input_ns = [0.040, 0.930]
+
+[[timing.port]]
+name     = "load_valid"
+modes    = ["func"]
+input_ns = [0.050, 0.480]
+
+[[timing.port]]
+name     = "load_tag*"
+modes    = ["func"]
+input_ns = [0.050, 0.480]
 
 [[timing.port]]
 name     = "load_*"
 modes    = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.035, 0.300]
 
 [[timing.port]]
 name      = "debug_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.035, 0.400]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = "parity_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.035, 0.400]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name     = "cluster_enable"
 modes    = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.035, 0.400]
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.100, 0.400]
 
 [[timing.port]]
 name      = "*"

@@ -101,9 +101,9 @@ export PLACE_SETUP_MARGIN     = 100
 # ============================================================================
 # Repair, clock tree and hold
 # ============================================================================
-# Long nets across the spine reached 270 ps of slew at the cluster pins,
-# within the kit's 320 ps limit, so repair_design buffers to 40% of it.
-export SLEW_MARGIN            = 60
+# The cluster's views limit the slew at every cluster input to 80 ps,
+# which repair_design meets with 30% in hand for the routed wires.
+export SLEW_MARGIN            = 30
 
 # Hold repair takes BUFx2 and larger, because the HB delay cells are
 # fractional and so off the cell list. Timing repair waits for the
@@ -115,13 +115,13 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_$(CLOCK_VT) BUFx8_ASAP7_75t_$(CL
 export HOLD_BUF_CELL          = BUFx2_ASAP7_75t_L
 
 # Hold and setup are repaired after the tree and after global route with
-# margins. Flat timing through the clusters missed hold by 15.2 ps at SS on
-# load_tag into the load path registers, which the top met alone by
-# 15.4 ps, because the flat session's port reference is the mean clock
-# arrival over the clusters' registers as well. On the global routes the
-# scheduler inputs to cluster 5 met setup by 3.3 ps, and sign-off, on the
-# extracted wiring, missed them by 45.3 ps.
-export HOLD_SLACK_MARGIN      = 40
+# margins. With a 40 ps hold margin the worst hold path across a cluster
+# boundary kept 19.0 ps at FF in flat timing, so the top's own hold figure
+# on the views runs about 21 ps ahead of the linked clusters and 25 ps
+# covers it. On the global routes the scheduler inputs to cluster 5 met
+# setup by 3.3 ps, and sign-off, on the extracted wiring, missed them by
+# 45.3 ps.
+export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl

@@ -28,10 +28,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_spine/g_cluster\[([0-9])\]\.(tag|data|parity)_q} $name -> unit]} {
-        dict lappend banks spine$unit $inst
-    } elseif {[regexp {^u_spine/spine_valid\[([0-9])\]} $name -> unit]} {
-        dict lappend banks spine$unit $inst
+    if {[regexp {^g_row\[([0-9])\]\.u_spine/g_cluster\[([0-9])\]\.(tag|data|parity)_q} $name -> row unit]} {
+        dict lappend banks spine${unit}_$row $inst
+    } elseif {[regexp {^g_row\[([0-9])\]\.u_spine/spine_valid\[([0-9])\]} $name -> row unit]} {
+        dict lappend banks spine${unit}_$row $inst
     } elseif {[regexp {^u_load_path/g_port\[([0-9])\]\.(tag|data|parity)_q} $name -> unit]} {
         dict lappend banks load$unit $inst
     } elseif {[regexp {^u_load_path/bus_valid\[([0-9])\]} $name -> unit]} {
@@ -40,7 +40,13 @@ foreach inst [$block getInsts] {
         dict lappend banks reset $inst
     }
 }
-foreach {bank count} {spine0 73 spine1 73 spine2 73 spine3 73 spine4 73 spine5 73 load0 73 load1 73 reset 2} {
+set spine_banks {}
+foreach unit {0 1 2 3 4 5} {
+    foreach row {0 1 2} {
+        lappend spine_banks spine${unit}_$row
+    }
+}
+foreach {bank count} [concat [join [lmap bank $spine_banks {list $bank 73}]] {load0 73 load1 73 reset 2}] {
     set found [expr {[dict exists $banks $bank] ? [llength [dict get $banks $bank]] : 0}]
     if {$found != $count} {
         error "place: register bank $bank has $found flops, expected $count"
@@ -52,7 +58,7 @@ foreach {bank count} {spine0 73 spine1 73 spine2 73 spine3 73 spine4 73 spine5 7
 # the cluster budgets hold for every pin, so all of them take the strongest
 # scan flop.
 set strong [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
-foreach bank {spine0 spine1 spine2 spine3 spine4 spine5 load0 load1} {
+foreach bank [concat $spine_banks {load0 load1}] {
     foreach inst [dict get $banks $bank] {
         if {![$inst swapMaster $strong]} {
             error "place: cannot make [$inst getName] an SDFHx4_ASAP7_75t_L"
@@ -64,18 +70,18 @@ foreach bank {spine0 spine1 spine2 spine3 spine4 spine5 load0 load1} {
 # Cluster pins of a register
 # ============================================================================
 # The cluster pins on a register's input and output nets, found through the
-# buffers and inverters between them. Returns the lowest and highest pin
-# centre in um.
+# buffers and inverters between them, on its output alone or on both nets.
+# Returns the lowest and highest pin centre in um.
 proc is_repeater {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [regexp {^(BUF|INV|HB)} [$master getName]]}]
 }
 
-proc cluster_pin_span {inst} {
+proc cluster_pin_span {inst {sides {D Q}}} {
     set heights {}
     set pending {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "D"} {
+        if {([$iterm isOutputSignal] && "Q" in $sides) || ([[$iterm getMTerm] getName] eq "D" && "D" in $sides)} {
             lappend pending [list [$iterm getNet] 0]
         }
     }
@@ -123,14 +129,16 @@ set spine_left  [um [tcl::mathfunc::min {*}[lmap box $clusters {$box xMax}]]]
 set spine_right [um [tcl::mathfunc::max {*}[lmap box $clusters {$box xMin}]]]
 set spine_width [expr {$spine_right - $spine_left}]
 
-# Spine registers: one column per cluster, west to east in cluster order,
-# each register level with the middle of its pins (its own cluster's result
-# pin and the five peers' spine pins).
+# Spine registers: one column per cluster, west to east in cluster order.
+# Each row's copy stands level with the middle of the spine pins it drives
+# in its own row, whatever the height of the result pin that feeds it.
 foreach unit {0 1 2 3 4 5} {
     set x [expr {$spine_left + ($unit + 0.5) * $spine_width / 6}]
-    foreach inst [dict get $banks spine$unit] {
-        lassign [cluster_pin_span $inst] low high
-        place_register $inst $x [expr {($low + $high) / 2}]
+    foreach row {0 1 2} {
+        foreach inst [dict get $banks spine${unit}_$row] {
+            lassign [cluster_pin_span $inst Q] low high
+            place_register $inst $x [expr {($low + $high) / 2}]
+        }
     }
 }
 
@@ -164,7 +172,7 @@ if {$first eq "" || ![info exists y]} {
 }
 place_register $first $x $y
 
-utl::info FLW 914 "Fixed [expr {6 * 73 + 2 * 73 + 2}] spine, load and reset registers by their cluster pins."
+utl::info FLW 914 "Fixed [expr {18 * 73 + 2 * 73 + 2}] spine, load and reset registers by their cluster pins."
 
 # ============================================================================
 # Scan enable

@@ -19,6 +19,34 @@ if {![info exists ::clock_rules_cleared]} {
         }
     }
     utl::info FLW 940 "Cleared the non-default rule of $::clock_rules_cleared nets."
+
+    # M7 keep-out over each cluster's pin strip
+    # A via down from an M7 track over the strip lands on the cluster's M6
+    # obstruction everywhere but at its own pin, yet the router ran long M7
+    # routes there and left M6 shorts at the west column's pins. The
+    # keep-out is made here, after the power grid, because pdngen drops an
+    # M7 strap that runs beside such an obstruction.
+    set block  [ord::get_db_block]
+    set m7     [[ord::get_db_tech] findLayer M7]
+    set strip  [expr {round(0.24 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set strips 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLUSTER_MACRO)} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x [$box xMin]
+        } else {
+            set x [expr {[$box xMax] - $strip}]
+        }
+        odb::dbObstruction_create $block $m7 $x [$box yMin] [expr {$x + $strip}] [$box yMax]
+        incr strips
+    }
+    if {$strips != 6} {
+        error "route: M7 keep-out over $strips cluster pin strips, expected 6"
+    }
+    utl::info FLW 941 "M7 keep-out over the pin strips of $strips clusters."
     return
 }
 

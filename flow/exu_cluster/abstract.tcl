@@ -5,8 +5,8 @@
 
 # Runs through ORFS's 'make run' with the cluster's configuration, one view a
 # session: ABSTRACT_VIEW is lef, slow, fast or typical. ABSTRACT_ODB names the
-# cluster database, ABSTRACT_SPEF its parasitics once routed, and
-# ABSTRACT_OUT the view to write.
+# cluster database, ABSTRACT_SPEF the flow's parasitics once routed (the
+# view extracts its own), and ABSTRACT_OUT the view to write.
 
 set view $::env(ABSTRACT_VIEW)
 
@@ -37,23 +37,143 @@ foreach liberty $::env($key) {
 }
 read_db $::env(ABSTRACT_ODB)
 
-# A routed cluster is read with its tree propagated and its extracted
-# parasitics, a cluster after its clock tree stage (ABSTRACT_TREE) with its
-# tree and placement estimates, and a placed one with ideal clocks.
-set spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : ""}]
-if {$spef ne "" || [info exists ::env(ABSTRACT_TREE)]} {
+# A routed cluster (ABSTRACT_SPEF set) is read with its tree propagated and
+# extracted here as sign-off extracts it, with the vias' resistance, which
+# the flow's own SPEF lacks. A cluster after its clock tree stage
+# (ABSTRACT_TREE) takes its tree and placement estimates, and a placed one
+# ideal clocks. The extracted wiring goes through a SPEF, since set_load in
+# the constraints is timed wrongly until parasitics are read after it.
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+if {$routed || [info exists ::env(ABSTRACT_TREE)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$spef ne ""} {
+if {$routed} {
+    source $::env(FLOW_LIB_DIR)/extract.tcl
+    extract_with_vias
+    set spef [file rootname $::env(ABSTRACT_OUT)].spef
+    write_spef $spef
     read_spef $spef
 } else {
     estimate_parasitics -placement
 }
 
+# The model's setup and hold values at an input are single numbers, taken
+# at the input slew of this session. The slow and typical views take the
+# 80 ps that the top may deliver at a cluster input, so their setup values
+# hold for any slew within it, and the fast view takes a step edge, so its
+# hold values do. Each input pin of the view then carries that limit as
+# its max_transition, which the top's repair and sign-off enforce.
+set handle [open $::env(ABSTRACT_SDC)]
+set sdc_text [read $handle]
+close $handle
+set slew_limit 80
+if {$view eq "fast"} {
+    set_input_transition 0 [all_inputs -no_clocks]
+} else {
+    set_input_transition $slew_limit [all_inputs -no_clocks]
+}
+
+# The clock pin takes the slew of the top's trunk at a cluster pin, about
+# 30 ps at SS on the global routes of the top, rather than a step edge.
+set_input_transition 30 [get_ports clk]
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) $::env(ABSTRACT_OUT)
+
+# ============================================================================
+# Setup and hold values with the derates
+# ============================================================================
+# write_timing_model leaves the 5% derates out of its setup and hold values,
+# which made the views about 5% of the path inside the cluster optimistic
+# (70 ps on a load bus into the ALU). Each value is taken again from this
+# session's own timing, in which the clock edge at the clk pin is at 0: the
+# latest and earliest arrival that the input takes, less the uncertainty
+# that the top applies again.
+set period [get_property [get_clocks clk] period]
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> setup_uncertainty] ||
+    ![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> hold_uncertainty]} {
+    error "abstract: no setup and hold uncertainty in $::env(ABSTRACT_SDC)"
+}
+set checks {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        foreach {side check} {max setup min hold} {
+            set paths [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1]
+            if {![llength $paths]} continue
+            set path    [lindex $paths 0]
+            set slack   [get_property $path slack]
+            set arrival [get_property [lindex [get_property $path points] 0] arrival]
+            if {$check eq "setup"} {
+                dict set checks $name setup $edge [expr {$period - $setup_uncertainty - $arrival - $slack}]
+            } else {
+                dict set checks $name hold $edge [expr {$arrival - $slack - $hold_uncertainty}]
+            }
+        }
+    }
+}
+
+set handle [open $::env(ABSTRACT_OUT)]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept    {}
+set pin     ""
+set check   ""
+set edge    ""
+set changed 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set check ""
+    } elseif {[regexp {timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+    } elseif {$check ne "" && [dict exists $checks $pin $check $edge] &&
+              [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+        set line [format "%s%.5f%s" $head [dict get $checks $pin $check $edge] $tail]
+        incr changed
+    }
+    lappend kept $line
+}
+if {$changed < 2000} {
+    error "abstract: only $changed setup and hold values taken again"
+}
+set handle [open $::env(ABSTRACT_OUT) w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+utl::info FLW 922 "Took $changed setup and hold values of the $view view from the derated timing."
+
+# ============================================================================
+# Slew limit on the inputs
+# ============================================================================
+set handle [open $::env(ABSTRACT_OUT)]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept {}
+set limited 0
+set pin ""
+foreach line $lines {
+    lappend kept $line
+    if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+        continue
+    }
+    if {$pin ne "" && $pin ne "clk" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+        lappend kept "${indent}max_transition : $slew_limit;"
+        incr limited
+    }
+    if {[regexp {^\s*direction\s*:} $line]} {
+        set pin ""
+    }
+}
+if {$limited < 700} {
+    error "abstract: max_transition given to only $limited input pins"
+}
+set handle [open $::env(ABSTRACT_OUT) w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+utl::info FLW 921 "Input slew limit of $slew_limit ps on $limited pins of the $view view."
 
 # ============================================================================
 # Clock tree paths of an ideal clock

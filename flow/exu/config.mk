@@ -143,6 +143,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route.tcl
 # first four took 21 minutes on six threads and left 9 violations, 7 of
 # them shorts; the fourth pass alone took one minute.
 export DETAILED_ROUTE_END_ITERATION = 6
+
+# Setup within 10 ps of the extracted timing is taken up by Vt swaps on the
+# routed design, as in the cluster (vt_swap.tcl)
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_LIB_DIR)/vt_swap.tcl
 export PRE_FINAL_REPORT_TCL    = $(BLOCK_DIR)/final.tcl
 export SKIP_REPORT_METRICS     = 1
 

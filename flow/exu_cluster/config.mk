@@ -113,8 +113,9 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
 
-# Setup within 10 ps is taken up by Vt swaps on the routed design (eco.tcl)
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/eco.tcl
+# Setup within 10 ps of the extracted timing is taken up by Vt swaps on the
+# routed design (vt_swap.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB_DIR)/vt_swap.tcl
 
 # Detailed routing stops after its seventh pass (iterations 0 to 6). The
 # first four took 70 to 85 minutes on eight threads and left 15,000 to

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# eco_select.tcl
-# exu_cluster Vt swaps chosen on extracted wiring
+# vt_swap_select.tcl
+# Vt swaps chosen on extracted wiring
 # ----------------------------------------------------------------------------
 
-# Runs in an openroad session of its own, started by eco.tcl on a copy of
+# Runs in an openroad session of its own, started by vt_swap.tcl on a copy of
 # the routed database (ECO_ODB, in RESULTS_DIR). It extracts, times and
 # writes the swaps to ECO_SWAPS as replace_cell commands. The routing
 # session applies them without extracting, because extraction reorders the
@@ -37,8 +37,8 @@ set block [ord::get_db_block]
 # Swaps
 # ============================================================================
 # Cells on paths within the margin go to SLVT, which keeps their footprint
-# and pins. Registers, clock gates and the clock tree keep their Vt, so that
-# the tree's balance and the hold repair stand. The swaps are made here as
+# and pins. Registers, clock gates, the clock tree and the hold buffers
+# keep their Vt, so that the tree's balance and the hold repair stand. The swaps are made here as
 # well, so that each pass times the ones before it.
 set margin   10.0
 set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}]
@@ -65,7 +65,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
             continue
         }
         set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || [regexp {^(clkbuf|delaybuf|clk_)} $name]} continue
+        if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || [regexp {(^|/)(clkbuf|delaybuf|clk_|hold)[^/]*$} $name]} continue
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} continue
         set target ${stem}SL
         if {[[ord::get_db] findMaster $target] eq "NULL"} continue

@@ -47,5 +47,19 @@ set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$outside -min 0    [all_outputs]
+
+# hold: the top's earliest arrivals, which its wiring sets in every mode,
+# as in the functional constraints
+set_input_delay  {*}$outside -min 25  [get_ports {issue_valid issue_index}]
+set_input_delay  {*}$outside -min 35  [get_ports {dispatch_valid dispatch_index dispatch_payload}]
+set_input_delay  {*}$outside -min 60  [get_ports {peer_pending_r_valid peer_pending_r_tag peer_pending_p_valid peer_pending_p_tag}]
+set_input_delay  {*}$outside -min 60  [get_ports {peer_result_valid peer_result_tag}]
+set_input_delay  {*}$outside -min -45 [get_ports {spine_valid spine_tag}]
+set_input_delay  {*}$outside -min -45 [get_ports {spine_data spine_parity}]
+set_input_delay  {*}$outside -min 50  [get_ports {load_valid load_tag}]
+set_input_delay  {*}$outside -min 35  [get_ports {load_data load_parity}]
+set_input_delay  {*}$outside -min 40  [get_ports {load_next_valid load_next_tag}]
+set_input_delay  {*}$outside -min 100 [get_ports {rst_n}]
+set_input_delay  {*}$outside -min 35  [get_ports {cluster_enable debug_valid debug_tag parity_inject}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -min 0   [all_outputs]

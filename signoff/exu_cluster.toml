@@ -40,107 +40,108 @@ timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------- port budgets
 # The cluster port budgets of the specification: each input's latest and
-# earliest arrival, and the external part of the cycle at each output.
+# earliest arrival, and the external part of the cycle at each output. The
+# earliest arrivals hold in both modes, since the top's wiring sets them.
 [[timing.port]]
 name      = "issue_valid"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 input_ns  = [0.025, 0.760]
 
 [[timing.port]]
 name      = "issue_index*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 input_ns  = [0.025, 0.760]
 
 [[timing.port]]
 name      = "issue_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name     = "dispatch_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.035, 0.860]
 
 [[timing.port]]
 name      = "wakeup_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name      = "result_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 output_ns = [0.0, 1.000]
 
 [[timing.port]]
 name      = "pending_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name     = "peer_pending_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.060, 0.700]
 
 [[timing.port]]
 name     = "peer_result_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.060, 0.650]
 
 [[timing.port]]
 name     = "spine_valid"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [-0.045, 0.450]
 
 [[timing.port]]
 name     = "spine_tag*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [-0.045, 0.450]
 
 [[timing.port]]
 name     = "spine_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [-0.045, 0.280]
 
 [[timing.port]]
 name     = "load_next_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.040, 0.930]
 
 [[timing.port]]
 name     = "load_valid"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.050, 0.480]
 
 [[timing.port]]
 name     = "load_tag*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.050, 0.480]
 
 [[timing.port]]
 name     = "load_*"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.035, 0.300]
 
 [[timing.port]]
 name      = "debug_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 input_ns  = [0.035, 0.400]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = "parity_*"
-modes     = ["func"]
+modes     = ["func", "scan_shift"]
 input_ns  = [0.035, 0.400]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name     = "cluster_enable"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.035, 0.400]
 
 [[timing.port]]
 name     = "rst_n"
-modes    = ["func"]
+modes    = ["func", "scan_shift"]
 input_ns = [0.100, 0.400]
 
 [[timing.port]]

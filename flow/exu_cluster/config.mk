@@ -111,7 +111,7 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # Routing
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/route_repair.tcl
 
 # Setup within 10 ps of the extracted timing is taken up by Vt swaps on the
 # routed design (vt_swap.tcl)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route_repair.tcl
-# exu_cluster clock leaves and scan ports at global route
+# Clock leaves and scan ports at global route
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -11,10 +11,11 @@ global_route -start_incremental
 # ============================================================================
 # Clock leaf drivers
 # ============================================================================
-# The leaf buffer of the ungated branch drives the payload macro's two clock
-# pins and nine registers. Its slew reached 99 ps at SS by the global-route
-# estimate and 75 ps at TT once extracted, against 60. A clock buffer whose
-# sinks see more than 55 ps at SS is taken one size up, at most three times.
+# In the cluster the leaf buffer of the ungated branch drives the payload
+# macro's two clock pins and nine registers. Its slew reached 99 ps at SS by
+# the global-route estimate and 75 ps at TT once extracted, against 60. A
+# clock buffer whose sinks see more than 55 ps at SS is taken one size up,
+# at most three times.
 set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 set clock_limit 55.0
 set clock_pins  [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */rclk] \

@@ -65,8 +65,8 @@ set_input_delay  {*}$outside -max 300 [get_ports {load_data load_parity}]
 set_input_delay  {*}$outside -max 930 [get_ports {load_next_valid load_next_tag}]
 
 # register block and reset, from top registers
-set_input_delay  {*}$outside -max 400 [get_ports {rst_n}]
-set_input_delay  {*}$outside -max 400 [get_ports {cluster_enable debug_valid debug_tag parity_inject}]
+set_input_delay  {*}$outside -max 700 [get_ports {rst_n}]
+set_input_delay  {*}$outside -max 520 [get_ports {cluster_enable debug_valid debug_tag parity_inject}]
 set_output_delay {*}$outside -max 800 [get_ports {debug_done debug_data debug_parity_error parity_error_valid parity_error_tag}]
 
 # scan ports, half the period as at the top

@@ -924,9 +924,10 @@ the cluster takes the budget.
 | ``load_next_*``                      | input  | 930    | 40     | 970       | 925       | south port 625 + 305 across  |
 |                                      |        |        |        |           |           | the die                      |
 +--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``rst_n``                            | input  | 400    | 100    | 342       | 1005      | top register + wire          |
+| ``rst_n``                            | input  | 700    | 100    | 342       | 1005      | route 8 delivered 655 with   |
+|                                      |        |        |        |           |           | its hold cells               |
 +--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``cluster_enable``, ``debug_valid``, | input  | 400    | 35     | 383       | 856       | top register + wire          |
+| ``cluster_enable``, ``debug_valid``, | input  | 520    | 35     | 383       | 856       | route 8 delivered 473        |
 | ``debug_tag``, ``parity_inject``     |        |        |        |           |           |                              |
 +--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
 | ``debug_done``, ``debug_data``,      | output | 800    |        |           |           | to top registers             |

@@ -70,9 +70,23 @@ The run ended::
     SIGNOFF OPEN exu (not signed off): 26 passed; open: routing, lvs, slack
 
 The worst drop, 5.91 mV, is at the supply terminals of ``g_cluster[2]``.
-The rise from route 6's 0.63% was not analysed.
+The rise from route 6's 0.63% comes from the clusters' current. Route 7's IR
+run draws each cluster at the 14.37 mW of cluster run 10, 22.9 mA through its
+203 V6 nodes, and its supply terminals read 5.76 to 5.91 mV in the west
+column and 4.77 to 4.97 mV in the east. The top's own cells add under
+0.04 mV there: a sign-off run on the run 9 views, which found no cluster
+power, read 0.59% with 12.3 mW of top cells. The grid, the bumps, the
+cluster placement and the cluster power (14.39 mW of cluster route 5 against
+14.37 mW) are the same for route 6, so route 6's 0.63% matches a run in which
+the clusters drew no current. Route 6's IR outputs no longer exist, so that
+figure could not be read again. A top record now quotes the IR log's total
+power and the sign-off's note on the cluster power.
 
-The worst path runs from ``issue_index[26]`` at the north edge to
+Of the seven failing endpoints, one is a scheduler input of ``g_cluster[5]``
+and six are load tags from the south ports into ``load_next_tag`` of the
+north clusters ``g_cluster[0]`` and ``g_cluster[3]`` (-18.6 to -2.2 ps); an
+earlier version of this record and of the README gave all seven as scheduler
+inputs. The worst path runs from ``issue_index[26]`` at the north edge to
 ``g_cluster[5]``, the south-east cluster, through four SLVT buffers, 262 ps
 from the port to the cluster pin::
 

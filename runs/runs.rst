@@ -57,6 +57,13 @@ global route 10              exu_cluster  global route   -1.2       -      +15.0
 route 10 (9)                 exu_cluster  sign-off       +14.0      0      +10.4    0     0         5,910
 global route 7 (top)         exu          global route   +8.6       0      +60.5    0     -         -
 route 7 (top) (10)           exu          sign-off       -19.9      -80.1  +29.2    0     2         77,011
+trial (top) (11)             exu          flat timing    -69.2      -2,912 +11.5    0     0         -
+rehearsal (top) (12)         exu          global route   -61.6      -1,661 +51.7    0     -         -
+global route 11              exu_cluster  global route   -14.4      -      +15.0    0     -         -
+route 11 (13)                exu_cluster  sign-off       +12.0      0      +13.5    0     0         5,992
+global route 8 (top)         exu          global route   -32.0      -293   +39.3    0     -         -
+route 8 (top) (14)           exu          sign-off       -66.9      -1,063 +4.2     0     0         -
+route 9 (top) (15)           exu          sign-off       -60.0      -906   -        0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -80,6 +87,20 @@ route 7 (top) (10)           exu          sign-off       -19.9      -80.1  +29.2
 (10) Built on the views of cluster run 10, with scan_en buffered and setup
      and hold repaired with 60 and 40 ps margins (commit 08c43be); the DRC
      column is the sign-off run's router count.
+(11) The spine copied by row, on views of run 10 taken at a 100 ps slew, the
+     25 ps hold margin and the M7 keep-out; routed to 0 violations and timed
+     flat with run 10 (WNS and hold are the flat figures at SS).
+(12) On views of run 10 taken again from the derated timing; stopped at
+     global route.
+(13) Measured budgets with earliest arrivals; the routing stage's hook
+     failed after the router and was finished on the routed copy it had
+     written (record of route 8); 147 Vt swaps on extracted wiring; SIGNOFF
+     PASS. Area is the flow's design area.
+(14) On the views of run 11 (commit d5cbf49); 72 Vt swaps; the DRC column is
+     the sign-off run's router count. Flat timing with run 11: -28.8 ps at SS.
+(15) Route 8's clock tree database with the cluster's repair at global route
+     (commit 11d285a); clock slew and scan port slew worse than route 8, and
+     the repair taken out again. Hold was not read from this run.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -104,3 +125,6 @@ The records of the runs that decided something:
 - `Routing and sign-off of the exu top <exu_route.rst>`_
 - `Repair at global route and ECO of exu_cluster <exu_cluster_route_repair.rst>`_
 - `Top rebuilt on the routed cluster's views <exu_route_7.rst>`_
+- `Cluster port budgets through the hierarchy <exu_partition_budgets.rst>`_
+- `Cluster run 11 and top route 8 on the measured budgets <exu_route_8.rst>`_
+- `ECO forms on the routed cluster database <eco_routed_database.rst>`_

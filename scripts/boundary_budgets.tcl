@@ -55,14 +55,7 @@ foreach line [split $text "\n"] {
 }
 if {[llength $budgets] < 10} { fail "only [llength $budgets] port budgets read from $cluster_sdc" }
 
-read_flat_libraries $corner
-set clusters [link_flat $::env(FLAT_TOP_NETLIST) $::env(FLAT_CLUSTER_NETLIST)]
-read_flat_parasitics $clusters $::env(FLAT_TOP_SPEF) $::env(FLAT_CLUSTER_SPEF)
-set ::clock_tree_built 1
-read_sdc $top_sdc
-read_spef $::env(FLAT_TOP_SPEF)
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set clusters [open_flat_session $corner $top_sdc]
 
 # ============================================================================
 # Reference registers

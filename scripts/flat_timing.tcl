@@ -89,15 +89,8 @@ proc link_flat {top_netlist cluster_netlist} {
 # boundary stand. Every driver with a load must be annotated. Ties and
 # unloaded nets (dummy clock loads, unread ports) carry no delay and are let
 # through.
-proc read_flat_parasitics {clusters top_spef cluster_spef} {
-    foreach cluster $clusters {
-        read_spef -path $cluster $cluster_spef
-    }
-    read_spef $top_spef
-
-    sta::with_output_to_variable text {
-        report_parasitic_annotation -report_unannotated
-    }
+# The loaded pins among report_parasitic_annotation's unannotated list.
+proc loaded_unannotated {text} {
     set missing {}
     foreach line [split $text "\n"] {
         if {![regexp {^( +)(\S+)$} $line -> indent name]} continue
@@ -113,15 +106,48 @@ proc read_flat_parasitics {clusters top_spef cluster_spef} {
         if {$cell ne "" && [regexp {^TIE(HI|LO)} [get_property $cell ref_name]]} continue
         lappend missing $name
     }
+    return $missing
+}
+
+proc read_flat_parasitics {clusters top_spef cluster_spef} {
+    foreach cluster $clusters {
+        read_spef -path $cluster $cluster_spef
+    }
+    read_spef $top_spef
+
+    sta::with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    set missing [loaded_unannotated $text]
     if {[llength $missing]} {
         fail "[llength $missing] loaded pins have no parasitics, first [lindex $missing 0]"
     }
 }
 
+# ============================================================================
+# Session
+# ============================================================================
+# Libraries, the linked netlists and their parasitics, then the top's
+# constraints. The SDC propagates the clocks once the tree is built. Its
+# port budgets then count from the mean arrival over every register it sees,
+# the clusters' own included. The top's SPEF is read again because set_load
+# in the SDC is timed wrongly until it is. Returns the six cluster instances.
+proc open_flat_session {corner sdc} {
+    read_flat_libraries $corner
+    set clusters [link_flat $::env(FLAT_TOP_NETLIST) $::env(FLAT_CLUSTER_NETLIST)]
+    read_flat_parasitics $clusters $::env(FLAT_TOP_SPEF) $::env(FLAT_CLUSTER_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    read_spef $::env(FLAT_TOP_SPEF)
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+    return $clusters
+}
+
 if {[info exists flat_procedures_only]} return
 
 # ============================================================================
-# Session
+# Run
 # ============================================================================
 require_files {FLAT_TOP_NETLIST FLAT_CLUSTER_NETLIST FLAT_TOP_SPEF FLAT_CLUSTER_SPEF FLAT_MODE FLAT_CORNER FLAT_REPORTS}
 set mode   $::env(FLAT_MODE)
@@ -135,22 +161,7 @@ file mkdir $::env(FLAT_REPORTS)
 set stem    [file join $::env(FLAT_REPORTS) ${mode}_$corner]
 set started [clock seconds]
 
-read_flat_libraries $corner
-set clusters [link_flat $::env(FLAT_TOP_NETLIST) $::env(FLAT_CLUSTER_NETLIST)]
-read_flat_parasitics $clusters $::env(FLAT_TOP_SPEF) $::env(FLAT_CLUSTER_SPEF)
-
-# ============================================================================
-# Constraints
-# ============================================================================
-# The SDC propagates the clocks once the tree is built. Its port budgets then
-# count from the mean arrival over every register it sees, the clusters'
-# own included. The top's SPEF is read again because set_load in the SDC is
-# timed wrongly until it is.
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $::env(FLAT_TOP_SPEF)
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set clusters [open_flat_session $corner $sdc]
 
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { fail "clock [get_name $clock] is not propagated" }

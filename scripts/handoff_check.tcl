@@ -5,7 +5,13 @@
 
 # Run by sta from scripts/handoff.mk. HANDOFF_CHECK is netlist, spef, sdc or
 # timing; HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
-# HANDOFF_TOP give the design.
+# HANDOFF_TOP give the design. The parasitic check shares flat timing's
+# test for loaded pins without parasitics; the procedures below replace its
+# messages.
+
+set flat_procedures_only 1
+source [file join [file dirname [info script]] flat_timing.tcl]
+unset flat_procedures_only
 
 proc fail {message} {
     puts "FAIL handoff $::check: $message"
@@ -106,22 +112,7 @@ if {$::env(HANDOFF_CHECK) eq "spef"} {
     }
     set text [captured {report_parasitic_annotation -report_unannotated}]
     if {[regexp -all {Found \d+} $text] != 2} { fail "report_parasitic_annotation gave no count" }
-    set missing {}
-    set driver ""
-    foreach line [split $text "\n"] {
-        if {![regexp {^( +)(\S+)$} $line -> indent name]} continue
-        if {[string length $indent] == 1} {
-            set driver $name
-            set pins [get_pins -quiet $name]
-            set net  [expr {$pins eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pins]}]
-            if {$net eq "" || $net eq "NULL"} continue
-            if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq "" &&
-                [get_ports -quiet -of_objects $net -filter "direction == output"] eq ""} continue
-        }
-        set cell [get_cells -quiet -of_objects [get_pins -quiet $driver]]
-        if {$cell ne "" && [regexp {^TIE(HI|LO)} [get_property $cell ref_name]]} continue
-        lappend missing $name
-    }
+    set missing [loaded_unannotated $text]
     if {[llength $missing]} {
         fail "[llength $missing] loaded pins have no parasitics, first [lindex $missing 0]"
     }

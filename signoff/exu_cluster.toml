@@ -125,24 +125,24 @@ input_ns = [0.035, 0.300]
 [[timing.port]]
 name      = "debug_*"
 modes     = ["func", "scan_shift"]
-input_ns  = [0.035, 0.400]
+input_ns  = [0.035, 0.520]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = "parity_*"
 modes     = ["func", "scan_shift"]
-input_ns  = [0.035, 0.400]
+input_ns  = [0.035, 0.520]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name     = "cluster_enable"
 modes    = ["func", "scan_shift"]
-input_ns = [0.035, 0.400]
+input_ns = [0.035, 0.520]
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func", "scan_shift"]
-input_ns = [0.100, 0.400]
+input_ns = [0.100, 0.700]
 
 [[timing.port]]
 name      = "*"

@@ -71,15 +71,6 @@ detailed_placement
 global_route -end_incremental {*}$resistance_aware
 
 # ============================================================================
-# Clock leaves and scan ports
-# ============================================================================
-# Route 8 left four spine valid registers of the south row's copy at 85.9 ps
-# of clock slew at TT (limit 60) and the last two chains' scan outputs
-# without a port buffer, after the chains were stitched. The cluster's
-# repair at global route takes both up.
-source $::env(FLOW_LIB_DIR)/route_repair.tcl
-
-# ============================================================================
 # Report
 # ============================================================================
 # The flow's own stage has repaired setup and hold on the global routes just

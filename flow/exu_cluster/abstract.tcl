@@ -27,6 +27,20 @@ if {$view eq "lef"} {
 # Only this corner's libraries are loaded, so the clock-to-output of the
 # view is this corner's own. The constraints lack set_driving_cell, which
 # would otherwise be counted into every arc.
+# The view's lines, read and written back after write_timing_model
+proc view_lines {} {
+    set handle [open $::env(ABSTRACT_OUT)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    return $lines
+}
+
+proc write_view {lines} {
+    set handle [open $::env(ABSTRACT_OUT) w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+}
+
 set key [string toupper $view]_LIB_FILES
 if {![info exists ::env($key)]} {
     error "abstract: no $key for view $view"
@@ -115,9 +129,7 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 
-set handle [open $::env(ABSTRACT_OUT)]
-set lines [split [read $handle] "\n"]
-close $handle
+set lines [view_lines]
 set kept    {}
 set pin     ""
 set check   ""
@@ -140,17 +152,13 @@ foreach line $lines {
 if {$changed < 2000} {
     error "abstract: only $changed setup and hold values taken again"
 }
-set handle [open $::env(ABSTRACT_OUT) w]
-puts -nonewline $handle [join $kept "\n"]
-close $handle
+write_view $kept
 utl::info FLW 922 "Took $changed setup and hold values of the $view view from the derated timing."
 
 # ============================================================================
 # Slew limit on the inputs
 # ============================================================================
-set handle [open $::env(ABSTRACT_OUT)]
-set lines [split [read $handle] "\n"]
-close $handle
+set lines [view_lines]
 set kept {}
 set limited 0
 set pin ""
@@ -170,9 +178,7 @@ foreach line $lines {
 if {$limited < 700} {
     error "abstract: max_transition given to only $limited input pins"
 }
-set handle [open $::env(ABSTRACT_OUT) w]
-puts -nonewline $handle [join $kept "\n"]
-close $handle
+write_view $kept
 utl::info FLW 921 "Input slew limit of $slew_limit ps on $limited pins of the $view view."
 
 # ============================================================================
@@ -184,11 +190,8 @@ utl::info FLW 921 "Input slew limit of $slew_limit ps on $limited pins of the $v
 # every clocked arc. Before the cluster has a tree its clocks are ideal, so
 # those groups are removed. After the tree they are kept.
 if {![get_property [get_clocks clk] is_propagated]} {
-    set handle [open $::env(ABSTRACT_OUT)]
-    set lines [split [read $handle] "\n"]
-    close $handle
-
-    set kept {}
+    set lines [view_lines]
+    set kept  {}
     set group {}
     set depth 0
     set removed 0
@@ -216,8 +219,6 @@ if {![get_property [get_clocks clk] is_propagated]} {
     if {$depth != 0} {
         error "abstract: unbalanced braces in $::env(ABSTRACT_OUT)"
     }
-    set handle [open $::env(ABSTRACT_OUT) w]
-    puts -nonewline $handle [join $kept "\n"]
-    close $handle
+    write_view $kept
     utl::info FLW 920 "Removed $removed clock tree path groups of the ideal clock."
 }

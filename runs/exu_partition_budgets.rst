@@ -1,0 +1,269 @@
+..
+   ----------------------------------------------------------------------------
+   exu_partition_budgets.rst
+   Cluster port budgets measured through the hierarchy
+   ----------------------------------------------------------------------------
+
+========================================
+Cluster port budgets through the hierarchy
+========================================
+
+Cluster run 10 was closed against port budgets that top route 7 did not
+meet, and flat timing through the linked clusters missed setup by 74.9 ps at
+SS. ``make boundary-budgets`` (``scripts/boundary_budgets.tcl``) now measures
+every cluster port group on the routed top with its SPEF, through the linked
+cluster netlists and SPEFs, in the flat timing session. Times count from the
+clock arrival at the register that the cluster's constraints take as their
+reference: the late arrival at SS, the early one at FF. For an input group the
+script gives the top's latest (SS) or earliest (FF) arrival and what the
+cluster takes, which is the arrival plus (or less) the slack of the group's
+tightest path. A group holds its budget when the top's arrival lies within it
+and the cluster takes it.
+
+Route 7 against the budgets it was built for
+============================================
+
+The table below is route 7 on cluster run 10, against the budgets of run 10,
+split into the groups that the constraints now use (``make boundary-budgets``
+at commit 42613da plus the split; latest arrivals at SS).
+
+====================== ====== ====== ======= ====== ======= =============================
+Group                  Kind   Budget Arrival Taken  Margin  Worst pin
+====================== ====== ====== ======= ====== ======= =============================
+issue                  input  700    766.9   692.0  -74.9   g_cluster[5] issue_index
+dispatch               input  700    847.4   805.4  -42.0   g_cluster[5] dispatch_payload
+peer pending tags      input  700    566.7   891.7  +324.9  g_cluster[3]
+peer result tags       input  500    633.1   816.6  +194.2  g_cluster[0]
+spine valid and tag    input  250    435.9   503.7  +67.8   g_cluster[3]
+spine data and parity  input  250    391.8   317.5  -60.3   g_cluster[3]
+load valid and tag     input  300    441.4   520.4  +79.0   g_cluster[0]
+load data and parity   input  300    373.9   313.5  -37.8   g_cluster[0]
+load tags across       input  875    970.0   925.2  -44.7   g_cluster[0]
+reset                  input  400    341.7   1005.0 +663.3  g_cluster[4]
+register block         input  400    382.5   856.4  +498.8  g_cluster[5]
+issue ready and wakeup output 490    347.5   413.2  +69.8   g_cluster[1]
+results                output 250    219.0   314.6  +194.2  g_cluster[5]
+pending tags           output 450    219.1   526.8  +324.9  g_cluster[4]
+register block         output 450    402.6   751.0  +349.2  g_cluster[1]
+====================== ====== ====== ======= ====== ======= =============================
+
+For an output the arrival is the time the cluster drives its pin and the
+taken time is the latest the top takes. Four input groups have negative total
+slack, so no split of the cycle between the levels closes them, and the spine
+data group misses only because the top delivers late. The top's part of the
+worst path of three of them, as the script writes it (delay, then time from
+the reference; a register start includes its clock-to-Q)::
+
+    issue_valid: issue_index[26] to g_cluster[5].u_cluster/hold9843/A
+        launch                       504.7  issue_index[26]
+        repeater             23.9    550.3  wire5165/Y (BUFx12f_ASAP7_75t_SL)
+        repeater             22.8    579.8  wire18443/Y (BUFx16f_ASAP7_75t_SL)
+        repeater             39.5    656.1  place15599/Y (BUFx16f_ASAP7_75t_SL)
+        repeater             36.1    721.6  place15598/Y (BUFx16f_ASAP7_75t_SL)
+        wire, total         140.0
+
+    spine_data: u_spine/g_cluster[0].data_q[44]$_DFF_P_/QN to g_cluster[3].u_cluster/input485/A
+        launch                        71.7  u_spine/g_cluster[0].data_q[44]$_DFF_P_/QN
+        hold buffer          32.0    103.8  hold19631/Y (BUFx2_ASAP7_75t_R)
+        hold buffer          37.5    141.4  hold20332/Y (BUFx2_ASAP7_75t_R)
+        repeater             31.1    172.8  u_spine/_814_/Y (INVx4_ASAP7_75t_R)
+        repeater             32.8    215.7  wire17087/Y (BUFx6f_ASAP7_75t_L)
+        repeater             51.7    271.1  place12441/Y (BUFx2_ASAP7_75t_SL)
+        repeater             47.1    330.6  place12440/Y (BUFx4_ASAP7_75t_SL)
+        repeater             31.0    373.9  wire16450/Y (BUFx6f_ASAP7_75t_L)
+        wire, total          56.8
+
+    load_data: u_load_path/g_port[0].data_q[41]$_DFF_P_/QN to g_cluster[0].u_cluster/input183/A
+        launch                        77.5  u_load_path/g_port[0].data_q[41]$_DFF_P_/QN
+        repeater              9.9     87.7  u_load_path/_235_/Y (INVx4_ASAP7_75t_L)
+        repeater             31.3    119.4  place14057/Y (BUFx5_ASAP7_75t_L)
+        repeater             43.1    179.0  wire16702/Y (BUFx12f_ASAP7_75t_R)
+        repeater             41.0    234.4  wire16701/Y (BUFx12f_ASAP7_75t_R)
+        repeater             55.1    314.7  place14056/Y (BUFx5_ASAP7_75t_L)
+        wire, total         116.0
+
+The specification planned 190 ps from the north ports to the south row's
+issue pins (route 7: 262 ps), 190 ps from the spine registers to the far pin
+of a north or south cluster with clock-to-Q (route 7: 374 ps) and 225 ps from
+the load registers (route 7: 314 ps). The earliest arrivals at FF were 12 to
+135 ps after the reference, and the clusters took inputs from 2 to 6 ps on,
+having padded every input for an earliest budget of 0.
+
+Causes
+======
+
+Slew at the cluster pins. The cluster's timing views held one setup and one
+hold number for each input, taken at a step edge, and no slew limit. Neither
+the top's repair nor its sign-off saw the slew at a cluster input, which
+reached 524 ps (``spine_data[156]`` of ``g_cluster[2]``); half of the 4,332
+inputs were above 80 ps and 30% above 180 ps. Through the linked netlists the
+cluster's input buffer sees that slew, and the top timed on the views was
+94 ps more optimistic than flat timing on the worst spine path (+32.1 ps
+against -61.8 ps).
+
+Spine registers at mid-height. Each spine register drove a bus to clusters
+in all three rows. The far pins are one row pitch away, and the path to them
+took a chain of seven or eight repeaters.
+
+Hold buffers on shared nets. The top's clock tree stage put in 2,887 hold
+buffers, 31 ps each at SS on average. A classification of each by the first
+register or cluster pin it feeds (an sta session on route 7's netlist and
+SPEF) gave the following.
+
+====================================================== ======= ===========
+Where the hold buffer sits                             Buffers Mean at SS
+====================================================== ======= ===========
+cluster results into the spine registers               990     28.1 ps
+register block inputs                                  906     34.4 ps
+load ports into the load registers                     444     26.8 ps
+scheduler ports into cluster pins (dispatch, issue)    288     34.7 ps
+spine registers into cluster spine pins                244     32.2 ps
+other (scan inputs, control)                           15
+====================================================== ======= ===========
+
+Those on the spine and scheduler nets lie on setup-critical paths into the
+clusters, and those at the spine registers sit before the fanout, so they
+also delay the bypass into the ALU. The top repaired hold with a 40 ps margin
+because flat timing of route 6 had missed hold; on route 7 the worst hold
+across a boundary kept 19.0 ps at FF in flat timing, so the top's own figure
+on the views runs about 21 ps ahead of the linked clusters.
+
+The clusters padded every input for an earliest arrival of 0, while the top
+delivered 12 to 135 ps later. On the issue path the cluster's own hold
+buffers at the pin (``hold9843``, ``hold9844``) cost about 65 ps.
+
+Clock trees that part at the port. The top registers are clocked from the
+``clk`` port through the tree builder's tree and a chain of six balance
+buffers, the clusters through a trunk of their own from the same port, so
+no clock reconvergence credit comes back on a path between them, and the 5%
+derates take about 50 ps at SS on every path across the boundary. The load
+registers' clock arrived about 50 ps after the cluster registers'.
+
+The flow's own extraction. The flow's SPEF leaves the vias without
+resistance, and a timing session that reads the constraints after extracting
+drops the output loads of ``set_load``. On run 10's routed database a session
+with both put the worst setup slack at +34.5 ps where sign-off found +14.0 ps
+(an output port path). The cluster's views were taken on that SPEF.
+
+Changes
+=======
+
+The following changes were made for cluster run 11 and top route 8.
+
+- The spine registers are kept in three copies, one per cluster row, each
+  level with its row's pins (``rtl/exu.sv``, ``flow/exu/place.tcl``). The
+  top's hierarchical synthesis keeps them apart: 1,855 top registers against
+  979.
+- Every data input of the cluster's views carries an 80 ps max_transition.
+  The slow and typical views take their setup and hold values at 80 ps, the
+  fast view at a step edge, the clock pin at 30 ps
+  (``flow/exu_cluster/abstract.tcl``). The top's slew margin is 30%.
+- The views are taken on an extraction with the platform's via resistances,
+  through a SPEF read after the constraints (``flow/lib/extract.tcl``).
+- The cluster budgets of the specification's section on cluster port budgets,
+  split into the groups above, with earliest arrivals from route 7 less
+  about 10 ps and -45 ps on the spine groups, so that the cluster pads the
+  short write-through itself.
+- The top repairs hold with a 25 ps margin (40 before).
+- An M7 keep-out over each cluster's pin strip (``flow/exu/route.tcl``).
+- The cluster's Vt swaps after routing are chosen on extracted wiring in a
+  session of their own (``flow/exu_cluster/eco_select.tcl``).
+
+Not changed: the top's load registers stay about 150 um from the south edge,
+held by the load input path, and the clock trees still part at the port.
+
+Trial on the views of cluster run 10
+====================================
+
+A trial top, built from synthesis with the spine copies, views of run 10
+with a 100 ps slew limit (taken at that slew, on the flow's SPEF), the 25 ps
+hold margin and the M7 keep-out, routed to 0 violations in seven passes. Its
+extracted wiring (via resistance, through a SPEF written with the sign-off's
+divider) timed flat with run 10's sign-off netlist and SPEF gave the table
+below (``make flat-timing`` and ``make boundary-budgets`` with the trial's
+files, against the new budgets).
+
+====================== ====== ======= ======== ======= =======================
+Group                  Budget Route 7 Trial    Taken   Margin
+====================== ====== ======= ======== ======= =======================
+issue                  760    766.9   803.7    720.7   -69.2
+dispatch               860    847.4   865.1    761.7   -67.1
+spine valid and tag    450    435.9   229.7    462.7   +258.3
+spine data and parity  280    391.8   235.4    355.0   +126.4
+load valid and tag     480    441.4   485.3    507.4   +22.1
+load data and parity   300    373.9   476.3    346.5   -24.3
+load tags across       930    970.0   949.3    898.3   -44.2
+====================== ====== ======= ======== ======= =======================
+
+Flat setup at SS was -69.2 ps (TNS -2,911.8 ps) and hold +11.5 ps. The spine
+copies did what they were for. The load buses came out 100 ps later than at
+route 7: the top reached the far clusters through nine repeaters, several of
+them ``BUFx2`` and ``BUFx3`` from the placement stage's slew repair, and
+timing repair left them, since on the views these paths had 47 ps of slack
+where flat timing found -24 ps. The views' setup values lacked the 5%
+derates, which write_timing_model leaves out, so each view is now taken again
+from the derated timing of its own session (about 50 to 60 ps more at the
+inputs on run 10's database, ``spine_data[133]`` 502 to 562 ps,
+``load_data[67]`` 544 to 605 ps at SS). A rehearsal of the top on those views
+reached global route with the load registers to clusters at -7.4 ps and the
+load tags at -61.6 ps on the views, where the trial had shown +46.8 and
+-52.8 ps.
+
+
+Route 8 on cluster run 11
+=========================
+
+The table below is ``make boundary-budgets`` on the sign-off netlists and
+SPEFs of top route 8 and cluster run 11, against the budgets of the
+specification, with the reset and register block budgets raised after
+route 8 to 700 and 520 ps (the cluster takes more than 940 ps there). Latest
+arrivals at SS, earliest at FF.
+
+====================== ====== ======= ====== ======= ====== ====== ====== =====
+Group                  Latest Route 8 Taken  Margin  Early- Route 8 Taken Verdict
+                       budget at SS   at SS  at SS   est    at FF  at FF
+====================== ====== ======= ====== ======= ====== ====== ====== =====
+issue                  760    843.9   788.3  -7.9    25     55.1   26.5   miss
+dispatch               860    891.5   895.0  +8.6    35     65.4   41.2   miss
+peer pending tags      700    635.7   936.4  +301.3  60     91.2   -41.6  ok
+peer result tags       650    643.7   878.7  +271.3  60     72.3   -4.7   ok
+spine valid and tag    450    260.1   464.6  +241.9  -45    18.5   -28.0  miss
+spine data and parity  280    257.2   326.0  +83.4   -45    16.9   -31.7  miss
+load valid and tag     480    470.6   516.8  +75.7   50     74.5   -46.9  ok
+load data and parity   300    464.8   319.8  -24.2   35     64.7   0.7    miss
+load tags across       930    990.2   956.1  -28.8   40     64.9   21.8   miss
+reset                  700    654.7   1094.4 +439.7  100    94.7   35.5   miss
+register block         520    472.9   941.3  +468.4  35     68.9   35.0   miss
+====================== ====== ======= ====== ======= ====== ====== ====== =====
+
+The outputs hold their budgets but one group: the cluster drives the issue
+ready, hold and wakeup pins by 323.4 ps at its worst pin, where the top takes
+them by 283.5 ps at its tightest (budget 410 ps); each pin has +27.7 ps or
+more in flat timing, but no single budget for the group lies between the
+two.
+
+Flat setup at SS improved from -74.9 ps (TNS -2,902.5 ps) at route 7 to
+-28.8 ps (TNS -117.6 ps). The spine groups, which missed by 60 ps, now have
+83 ps in hand. The issue group improved by 67 ps, mostly on the cluster's
+side: run 11, closed against 760 ps with an earliest budget of 25 ps, takes
+788 ps where run 10 took 692 ps. Hold through the hierarchy passes at both
+corners (+0.1 ps at SS, +3.5 ps at FF), but at FF the flat clusters take the
+issue, dispatch and spine groups 1.5 to 17 ps later than their own sign-off
+does, the same gap of 15 to 20 ps that set the top's hold margin, and the
+reset pins see 94.7 ps against their earliest budget of 100 ps.
+
+Still open, with their causes:
+
+- Load data into the ALU (-24.2 ps): the top delivers at 465 ps through nine
+  repeaters, several of them ``BUFx2`` and ``BUFx3`` from the placement
+  stage's slew repair, from load registers that the tree clocks about 50 ps
+  after the cluster registers. The cluster takes 320 ps, since the load data
+  go through the bypass into the ALU and its parity in the same cycle.
+- Load tags across the die (-28.8 ps): 350 ps of top wiring from the south
+  ports to the north clusters, where 213 ps was planned.
+- The issue group (-7.9 ps) and the dispatch group, which arrives 31.5 ps
+  after its budget although its paths meet timing (+8.6 ps).
+
+Not tried yet: clocking the load registers at the cluster registers' time
+(the load input leg had +43.5 ps at global route), and repeaters on M7 at
+the specification's spacing for the load tags and load buses.

@@ -27,30 +27,35 @@ red for the run's worst, in
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit df512c3, and
-one RTL change followed it (58f7e8e, the parity check from the operand
-register, for the cluster's setup miss). Both levels have been routed to GDS
-and run through the whole `signoff run`:
+The design is not signed off. RTL freeze is declared at commit df512c3; two
+RTL changes followed it, each with its record: 58f7e8e (the parity check from
+the operand register, for the cluster's setup) and a4ea0f2 (the spine
+registers kept in three copies, one per cluster row, for the spine buses'
+budget). Both levels have been routed to GDS and run through the whole
+`signoff run`:
 
-- `exu_cluster` gives SIGNOFF PASS (run 10 of the runs table, commit
-  31c5d66). Its router, DRC and LVS are clean, and every timing, clock,
-  electrical and power check passes.
-- `exu` was rebuilt on the routed cluster's views (route 7, flow at commit
-  08c43be) and ends SIGNOFF OPEN on three items: setup misses by 19.9 ps on
-  seven scheduler input endpoints at the south-east cluster, and one M6 short at
-  a cluster pin fails routing and LVS. DRC, hold, electrical, clocks, IR
-  drop and power pass, and its levels check reads the cluster's PASS.
-- The project's own scripts ran on the final netlists of both levels. The
-  reset and scan shift simulations, the cell list and SLVT check, the
-  floorplan check, the clock tree through the hierarchy and the idle power
-  ratio pass. Flat timing through the hierarchy misses setup at SS by
-  74.9 ps (see below).
+- `exu_cluster` gives SIGNOFF PASS (run 11 of the runs table, flow at commit
+  a4ea0f2, constraints at the commit of this README). It is closed against
+  the port budgets measured on the routed top, with earliest arrivals. Its
+  router, DRC and LVS are clean, and every timing, clock, electrical and power
+  check passes.
+- `exu` was rebuilt on run 11's views (route 8, flow at commit d5cbf49). Its
+  router, DRC and LVS are clean, the first top run without a short. It ends
+  SIGNOFF FAIL on setup (-66.9 ps at SS on 54 endpoints, load tags and load
+  buses into the north clusters), four clock pins with 85.9 ps of slew and two
+  scan outputs without a port buffer. A route 9 that repaired the last two at
+  global route made both worse and was taken out again (its record is in the
+  route 8 record).
+- The cluster's views now carry an 80 ps slew limit on every input and setup
+  and hold values with the derates, so the top's timing on them matches flat
+  timing far better than before: flat timing through the hierarchy misses
+  setup at SS by 28.8 ps (TNS -117.6 ps), against 74.9 ps (TNS -2,902.5 ps)
+  at route 7.
 
 The targets against the measured figures are listed below. The layout
-figures come from the databases built at commits 31c5d66 (cluster) and
-08c43be (top flow), from the sign-off runs recorded in
-[the cluster's record](runs/exu_cluster_route_repair.rst) and
-[the top's record](runs/exu_route_7.rst).
+figures come from cluster run 11 and top route 8 and their sign-off runs,
+recorded in [the route 8 record](runs/exu_route_8.rst) and
+[the port budgets record](runs/exu_partition_budgets.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,27 +66,28 @@ figures come from the databases built at commits 31c5d66 (cluster) and
 | Issue to result, cycles | at most 5 | 5 | bench `chains` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off runs (the cluster's with its entry gate bench) |
 | Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | sign-off runs |
-| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 44,897 (routed) | cluster sign-off run |
-| Cells at the top, clusters aside | about 11,000 planned, ceiling 22,000 | 5,862 (synthesis), 17,167 (routed) | top sign-off run |
-| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +14.0 / +73.7 / +104.4 ps | cluster sign-off run |
-| Hold WNS, exu_cluster, FF | 0 | +10.4 ps | cluster sign-off run |
-| Setup WNS / TNS, exu, func, SS | 0 | -19.9 ps / -80.1 ps (7 endpoints, scheduler inputs to g_cluster[5]) | top sign-off run |
-| Setup WNS, exu, func, TT / FF | 0 | +124.0 / +203.5 ps | top sign-off run |
-| Hold WNS, exu, FF | 0 | +29.2 ps | top sign-off run |
-| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,062 ps, exu +4,230 ps | sign-off runs |
-| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster sign-off run |
-| Router violations / DRC / LVS, exu | clean | 2 (1 short) / passed / 1 short | top sign-off run |
-| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 291.2 ps mean / 18.1 ps | cluster sign-off run |
-| Clock-pin slew, exu_cluster, TT | 60 ps | 53.4 ps | cluster sign-off run |
-| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 465.0 to 508.9 ps / 43.9 ps over 23,143 registers | `make clock-tree` |
-| Flat timing across the hierarchy, func, SS / FF | 0 | setup -74.9 ps (TNS -2,902.5 ps), hold +35.5 ps / setup +159.7 ps, hold +13.8 ps | `make flat-timing` |
-| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,171.5 / +4,451.4 ps, hold +40.5 / +14.1 ps | `make flat-timing` |
-| Utilization, partition | 46% | 46.0% placed, 49.6% routed | `make floorplan-check` |
-| Channels between stacked clusters | at most 12 um | 9.936 and 10.128 um in each column | the floorplan stage of top route 7 (FLW-0912) |
-| SLVT share per level | at most 32% | cluster 4.2%, top 19.3%, no cell outside the list | `make check-cells` on the final netlists |
-| Idle power / workload power | at most 15% | 12.4% (idle 7.88 mW, workload 63.70 mW of standard cells) | `make idle-power` on the final netlists |
-| Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.94% | sign-off runs |
-| Die outline, cluster / top | 2:1 cluster at 46% | 78.84 x 157.68 um / 220.05 x 495.45 um (109,024 um2) | sign-off runs |
+| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 45,905 (routed) | cluster sign-off run 11 |
+| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 20,917 (routed) | top sign-off run, route 8 |
+| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +12.0 / +80.2 / +113.4 ps | cluster sign-off run 11 |
+| Hold WNS, exu_cluster, FF | 0 | +13.5 ps | cluster sign-off run 11 |
+| Setup WNS / TNS, exu, func, SS | 0 | -66.9 ps / -1,063 ps (54 endpoints, load tags and load buses into the north clusters) | top sign-off run, route 8 |
+| Setup WNS, exu, func, TT / FF | 0 | +92.5 / +197.9 ps | top sign-off run, route 8 |
+| Hold WNS, exu, FF | 0 | +4.2 ps | top sign-off run, route 8 |
+| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,048 ps, exu +4,193 ps | sign-off runs |
+| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster sign-off run 11 |
+| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | top sign-off run, route 8 |
+| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.0 ps mean / 14.8 ps | cluster sign-off run 11 |
+| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.5 ps / 85.9 ps on four spine registers | sign-off runs |
+| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 470.9 to 558.5 ps / 87.7 ps over 24,019 registers | `make clock-tree`, route 8 |
+| Flat timing across the hierarchy, func, SS / FF | 0 | setup -28.8 ps (TNS -117.6 ps), hold +0.1 ps / setup +191.2 ps, hold +3.5 ps | `make flat-timing`, route 8 |
+| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | not run on route 8 (route 7: setup +4,171.5 / +4,451.4 ps, hold +40.5 / +14.1 ps) | `make flat-timing` |
+| Cluster port budgets through the hierarchy | every group within its budget | at SS 4 input groups over (load data -24.2 ps, load tags across the die -28.8 ps, issue -7.9 ps, dispatch arriving 31.5 ps after its budget) and the issue outputs; at FF the issue, dispatch and spine groups taken 1.5 to 17 ps after their earliest budget, and the reset pins 5.3 ps before theirs | `make boundary-budgets`, route 8 |
+| Utilization, partition | 46% | 50.2% routed | `make floorplan-check`, run 11 |
+| Channels between stacked clusters | at most 12 um | 9.936 and 10.128 um in each column | the floorplan stage of top route 8 (FLW-0912) |
+| SLVT share per level | at most 32% | cluster 4.3%, top 18.1%, no cell outside the list | `make check-cells` on the final netlists |
+| Idle power / workload power | at most 15% | not run on route 8 (route 7: 12.4%) | `make idle-power` |
+| Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.95% | sign-off runs |
+| Die outline, cluster / top | at most 12,432 / 110,000 um2 | 78.84 x 157.68 um (12,431 um2) / 220.05 x 495.45 um (109,024 um2) | sign-off runs |
 
 ENTRIES stays at 48, the bottom of the allowed range, and about 39,600 cells
 is the corrected planned size of the cluster (see the synthesis record). The
@@ -92,36 +98,40 @@ bench runs, mutants and coverage are run by `signoff` in CI on every landing.
 Every sign-off miss is listed in `signoff/pending` with its figure and cause.
 In short:
 
-- The top's setup on the scheduler inputs. The scheduler ports lie on the
-  north edge, and `g_cluster[5]` is the south-east cluster, about 400 um
-  away. The path takes 262 ps from the port to its pins, where the budgets
-  leave the top 200 ps (ports at 500 ps, cluster inputs closed at 700 ps).
-  Route 6 missed by 55.8 ps and route 7, repaired with a 60 ps margin, by
-  19.9 ps.
-- The partition budgets. The top's arrivals at the cluster pins exceed what
-  the cluster is closed against (issue 827 ps against 700 and spine 469 ps
-  against 250 at the top's global route 7). Flat timing through the
-  hierarchy shows the result: -74.9 ps at SS into the payload store's
-  destination tags of `g_cluster[5]`, and -61.8 ps from the spine registers
-  into the parity registers of `g_cluster[2]`. The budgets and the top must
-  be brought together before the levels can be signed off apart.
-- One M6 short at the top, where a scan input wire of `g_cluster[0]` crosses
-  the M6 pin of `spine_data[236]` at the east edge of `g_cluster[1]`. Each
-  of the last three top runs left such shorts at the M6 pin edge of a
-  west-column cluster. Routing the two nets again on the routed database kept the
-  short through one and a half router passes.
-- Cluster run 10's Vt swaps are chosen on the global-route estimate in the
-  routing stage, since extraction there reordered the stored wires and the
-  GDS lost three M2 shapes. An ECO with new cells on the routed cluster
-  stopped: the router's first pass grew past 1.9 million markers, and the
-  cause was not found.
-- The specification states that a core reset leaves the destination copy of
-  the payload store as it was, the one clock gate without a reset term; a
-  kept entry is covered only for the shortest reset pulse and an entry
-  written by the last dispatch before it.
+- The load tags across the die and the load buses into the north clusters.
+  The load tags leave the south ports at 625 ps and cross the die
+  unregistered; the routed top takes about 350 ps where the specification
+  planned 213 ps. The load buses leave registers that the tree clocks about
+  50 ps after the cluster registers, through repeaters every 50 to 100 um on
+  M4 to M6, and reach the far clusters at 465 ps, where the cluster takes
+  320 ps (budget 300) because the load data go through the bypass into the
+  ALU in the same cycle. Flat timing misses by 28.8 and 24.2 ps there, and
+  the top on the views by 66.9 ps.
+- The issue index into the destination tags of `g_cluster[5]` (-7.9 ps
+  flat), and the dispatch group, which arrives 31.5 ps after its budget.
+- Four clock pins of the spine copies with 85.9 ps of slew and two scan
+  outputs without a port buffer at route 8. Route 9's repair at global route
+  made both worse (159.5 ps on nine pins, and 0.77 ns of slew into buffers
+  placed at the pins) and was taken out.
+- An ECO stage that adds cells to a routed database. The cause of the
+  router's 1.9 million markers was found (extraction in the editing session
+  drops the router's patch rectangles), but the recipe in two sessions
+  stopped in the router's first pass on a pin far from any change
+  ([record](runs/eco_routed_database.rst)). Setup and hold are repaired
+  before detailed routing and by Vt swaps chosen on extracted wiring after
+  it.
 - The cluster's mutant `|load_next_valid` stuck at 1 is caught only by the
-  entry gate bench (`tb/exu_entry_gate_tb.sv`), an extra bench, which the
-  sign-off command does not count at a release.
+  entry gate bench (`tb/exu_entry_gate_tb.sv`). It only keeps the entry
+  clock gate open more often, and at the top every load write is announced a
+  cycle ahead by the same port, so nothing that reaches an `exu` port
+  changes; the top-level bench has no check for it.
+- `make signoff` was not run from a clean checkout in one piece: both levels
+  were built stage by stage with the committed scripts. The reset and scan
+  shift simulations, the cell list check, the floorplan check and the clock
+  tree through the hierarchy passed on route 8's netlists; the idle power
+  ratio and flat timing in `scan_shift` were not run again on route 8. `runs/signoff.csv` holds the
+  figures recorded by the last sign-off run of each level: cluster run 11 and
+  top route 9.
 
 ## Tools
 

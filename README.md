@@ -162,6 +162,8 @@ level. Other targets:
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the project's scripts (hours, outside CI) |
 | `make reset-check`, `make scan-check` | four-state reset simulation and scan shift through every chain |
 | `make flat-timing`, `make clock-tree`, `make idle-power` | flat timing, clock insertion and skew through the hierarchy, idle power ratio |
+| `make boundary-budgets` | every cluster port group's arrival through the linked hierarchy against its budget, at SS and FF |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, cell list) in `build/handoff`, each read back by a second tool |
 | `make model` | the Murphi runs of the interlock and bypass |
 | `make check-cases`, `make check-sim-cases`, `make check-hierarchy-cases` | each of the project's own checks failing on its bad input |
 | `make picture BLOCK=exu_cluster PICTURE_STAGE=6_final` | a layout picture in `doc/images` |
@@ -177,7 +179,7 @@ level. Other targets:
 | `macros/` | the project's model of the payload macro |
 | `model/` | the reference model and the Murphi model |
 | `tb/` | the top-level testbench, the cluster's entry gate bench, and the reset and scan shift benches |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and the integration datasheet |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and Tcl for each level, and shared procedures |
 | `scripts/` | cell list, cell and floorplan checks, simulations, flat timing, clock tree and power scripts, layout picture |

@@ -31,27 +31,48 @@ set top_sdc [file join $repository constraints exu.func.sdc]
 # Budgets of the cluster's constraints
 # ============================================================================
 # {kind names latest earliest}: each group of the func mode's -max input or
-# output delays, with the -min input delay given to the same ports.
+# output delays, with the -min input delay given to the same ports. A delay
+# is a number of ps or [expr {BUDGET + ALLOWANCE}] (-max) or
+# [expr {BUDGET - ALLOWANCE}] (-min): the budget is the first term, and the
+# allowance is what the cluster alone takes beyond it. Every other delay
+# line fails the check.
 if {![file readable $cluster_sdc]} { fail "no cluster constraints $cluster_sdc" }
 set handle [open $cluster_sdc]
 set text [read $handle]
 close $handle
+set number {(-?[0-9.]+|\[expr \{-?[0-9.]+ [-+] [0-9.]+\}\])}
+set pattern [string map [list NUMBER $number] \
+    {^\s*set_(input|output)_delay\s+\S+\s+-(min|max)\s+NUMBER\s+\[get_ports\s+\{([^\}]*)\}\]\s*$}]
+proc budget_of {value side} {
+    if {[string is double -strict $value]} { return $value }
+    regexp {^\[expr \{(-?[0-9.]+) ([-+]) ([0-9.]+)\}\]$} $value -> budget sign allowance
+    if {($side eq "max") != ($sign eq "+")} { fail "allowance $value goes the wrong way for -$side" }
+    return $budget
+}
 set earliest {}
+set latest {}
 foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_input_delay\s+\S+\s+-min\s+(-?[0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> delay names]} {
-        dict set earliest $names $delay
+    if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
+    if {[regexp {^\s*set_output_delay\s+\S+\s+-min\s+0\s+\[all_outputs\]\s*$} $line]} continue
+    if {![regexp $pattern $line -> kind side delay names]} {
+        fail "unparsed delay line in $cluster_sdc: $line"
+    }
+    set budget [budget_of $delay $side]
+    if {$side eq "min"} {
+        if {$kind ne "input"} { fail "output -min other than 0 on all outputs: $line" }
+        dict set earliest $names $budget
+    } else {
+        lappend latest [list $kind $names $budget]
     }
 }
 set budgets {}
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_(input|output)_delay\s+\S+\s+-max\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} \
-             $line -> kind delay names]} {
-        if {$kind eq "input" && ![dict exists $earliest $names]} {
-            fail "input group {$names} has no -min delay of its own in $cluster_sdc"
-        }
-        set minimum [expr {$kind eq "input" ? [dict get $earliest $names] : 0.0}]
-        lappend budgets [list $kind $names $delay $minimum]
+foreach entry $latest {
+    lassign $entry kind names delay
+    if {$kind eq "input" && ![dict exists $earliest $names]} {
+        fail "input group {$names} has no -min delay of its own in $cluster_sdc"
     }
+    set minimum [expr {$kind eq "input" ? [dict get $earliest $names] : 0.0}]
+    lappend budgets [list $kind $names $delay $minimum]
 }
 if {[llength $budgets] < 10} { fail "only [llength $budgets] port budgets read from $cluster_sdc" }
 

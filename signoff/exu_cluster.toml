@@ -34,106 +34,219 @@ reason = "scan flops are swapped in and chains stitched after global placement"
 # earliest arrival, and the external part of the cycle at each output. The
 # earliest arrivals hold in both modes, since the top's wiring sets them.
 [[timing.port]]
-name      = "issue_valid"
-modes     = ["func", "scan_shift"]
-input_ns  = [0.025, 0.760]
-
-[[timing.port]]
-name      = "issue_index*"
-modes     = ["func", "scan_shift"]
-input_ns  = [0.025, 0.760]
-
-[[timing.port]]
-name      = "issue_*"
-modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.840]
-
-[[timing.port]]
-name     = "dispatch_*"
+name     = "issue_valid"
 modes    = ["func", "scan_shift"]
-input_ns = [0.035, 0.860]
+input_ns = [0.010, 0.860]
 
 [[timing.port]]
-name      = "wakeup_*"
+name     = "issue_index*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.020, 0.790]
+
+[[timing.port]]
+name     = "dispatch_valid"
+modes    = ["func", "scan_shift"]
+input_ns = [0.030, 0.850]
+
+[[timing.port]]
+name     = "dispatch_index*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.030, 0.880]
+
+[[timing.port]]
+name     = "dispatch_payload*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.030, 0.935]
+
+[[timing.port]]
+name      = "issue_ready"
 modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.840]
+output_ns = [0.0, 0.850]
 
 [[timing.port]]
-name      = "result_*"
+name      = "issue_hold"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.965]
+
+[[timing.port]]
+name      = "wakeup_valid"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.920]
+
+[[timing.port]]
+name      = "wakeup_tag*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.970]
+
+[[timing.port]]
+name      = "result_valid"
 modes     = ["func", "scan_shift"]
 output_ns = [0.0, 1.000]
 
 [[timing.port]]
-name      = "pending_*"
+name      = "result_tag*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = "result_data*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = "result_parity"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = "pending_r_valid"
 modes     = ["func", "scan_shift"]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
-name     = "peer_pending_*"
+name      = "pending_r_tag*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "pending_p_valid"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "pending_p_tag*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name     = "peer_pending_r_valid"
 modes    = ["func", "scan_shift"]
 input_ns = [0.060, 0.700]
 
 [[timing.port]]
-name     = "peer_result_*"
+name     = "peer_pending_r_tag*"
 modes    = ["func", "scan_shift"]
-input_ns = [0.060, 0.650]
+input_ns = [0.060, 0.700]
+
+[[timing.port]]
+name     = "peer_pending_p_valid"
+modes    = ["func", "scan_shift"]
+input_ns = [0.060, 0.700]
+
+[[timing.port]]
+name     = "peer_pending_p_tag*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.060, 0.700]
+
+[[timing.port]]
+name     = "peer_result_valid"
+modes    = ["func", "scan_shift"]
+input_ns = [0.060, 0.720]
+
+[[timing.port]]
+name     = "peer_result_tag*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.055, 0.720]
 
 [[timing.port]]
 name     = "spine_valid"
 modes    = ["func", "scan_shift"]
-input_ns = [-0.045, 0.450]
+input_ns = [-0.035, 0.450]
 
 [[timing.port]]
 name     = "spine_tag*"
 modes    = ["func", "scan_shift"]
-input_ns = [-0.045, 0.450]
+input_ns = [-0.063, 0.460]
 
 [[timing.port]]
-name     = "spine_*"
+name     = "spine_data*"
 modes    = ["func", "scan_shift"]
-input_ns = [-0.045, 0.280]
+input_ns = [-0.052, 0.280]
 
 [[timing.port]]
-name     = "load_next_*"
+name     = "spine_parity"
 modes    = ["func", "scan_shift"]
-input_ns = [0.040, 0.930]
+input_ns = [-0.052, 0.280]
 
 [[timing.port]]
 name     = "load_valid"
 modes    = ["func", "scan_shift"]
-input_ns = [0.050, 0.480]
+input_ns = [0.005, 0.480]
 
 [[timing.port]]
 name     = "load_tag*"
 modes    = ["func", "scan_shift"]
-input_ns = [0.050, 0.480]
+input_ns = [0.020, 0.480]
 
 [[timing.port]]
-name     = "load_*"
+name     = "load_data*"
 modes    = ["func", "scan_shift"]
-input_ns = [0.035, 0.300]
+input_ns = [-0.005, 0.300]
 
 [[timing.port]]
-name      = "debug_*"
-modes     = ["func", "scan_shift"]
-input_ns  = [0.035, 0.520]
-output_ns = [0.0, 0.800]
-
-[[timing.port]]
-name      = "parity_*"
-modes     = ["func", "scan_shift"]
-input_ns  = [0.035, 0.520]
-output_ns = [0.0, 0.800]
-
-[[timing.port]]
-name     = "cluster_enable"
+name     = "load_parity"
 modes    = ["func", "scan_shift"]
-input_ns = [0.035, 0.520]
+input_ns = [-0.015, 0.480]
+
+[[timing.port]]
+name     = "load_next_valid"
+modes    = ["func", "scan_shift"]
+input_ns = [0.020, 0.950]
+
+[[timing.port]]
+name     = "load_next_tag*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.010, 0.960]
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func", "scan_shift"]
-input_ns = [0.100, 0.700]
+input_ns = [0.035, 0.700]
+
+[[timing.port]]
+name     = "cluster_enable"
+modes    = ["func", "scan_shift"]
+input_ns = [0.030, 0.520]
+
+[[timing.port]]
+name     = "debug_valid"
+modes    = ["func", "scan_shift"]
+input_ns = [0.000, 0.520]
+
+[[timing.port]]
+name     = "debug_tag*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.020, 0.520]
+
+[[timing.port]]
+name     = "parity_inject*"
+modes    = ["func", "scan_shift"]
+input_ns = [0.035, 0.520]
+
+[[timing.port]]
+name      = "debug_done"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "debug_data*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "debug_parity_error"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "parity_error_valid"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "parity_error_tag*"
+modes     = ["func", "scan_shift"]
+output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = "*"

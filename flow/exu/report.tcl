@@ -162,8 +162,11 @@ set cluster_sdc [file join [file dirname $::env(BLOCK_SDC)] $::env(CLUSTER_MACRO
 set sdc_handle [open $cluster_sdc]
 set budgets {}
 foreach line [split [read $sdc_handle] "\n"] {
-    if {[regexp {^\s*set_input_delay\s+\S+\s+-max\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> budget names]} {
+    # A delay is a number or [expr {BUDGET + ALLOWANCE}]; the budget is kept.
+    if {[regexp {^\s*set_input_delay\s+\S+\s+-max\s+(?:\[expr \{)?([0-9.]+)(?: \+ [0-9.]+\}\])?\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> budget names]} {
         lappend budgets [list $names $budget]
+    } elseif {[regexp {^\s*set_input_delay\s+\S+\s+-max\s} $line]} {
+        error "report: unparsed input budget in $cluster_sdc: $line"
     }
 }
 close $sdc_handle

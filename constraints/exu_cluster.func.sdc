@@ -77,8 +77,8 @@ set_input_delay  {*}$outside -max 480 [get_ports {load_valid}]
 set_input_delay  {*}$outside -max 480 [get_ports {load_tag}]
 set_input_delay  {*}$outside -max 300 [get_ports {load_data}]
 set_input_delay  {*}$outside -max 480 [get_ports {load_parity}]
-set_input_delay  {*}$outside -max 950 [get_ports {load_next_valid}]
-set_input_delay  {*}$outside -max [expr {950 + 10}] [get_ports {load_next_tag}]
+set_input_delay  {*}$outside -max 955 [get_ports {load_next_valid}]
+set_input_delay  {*}$outside -max [expr {955 + 10}] [get_ports {load_next_tag}]
 
 # register block and reset, from top registers
 set_input_delay  {*}$outside -max 700 [get_ports {rst_n}]

@@ -191,12 +191,12 @@ input_ns = [-0.015, 0.480]
 [[timing.port]]
 name     = "load_next_valid"
 modes    = ["func", "scan_shift"]
-input_ns = [0.020, 0.950]
+input_ns = [0.020, 0.955]
 
 [[timing.port]]
 name     = "load_next_tag*"
 modes    = ["func", "scan_shift"]
-input_ns = [0.010, 0.960]
+input_ns = [0.010, 0.965]
 
 [[timing.port]]
 name     = "rst_n"

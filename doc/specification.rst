@@ -898,95 +898,122 @@ pin. Every port has 5000 ps in ``scan_shift``.
 The first budgets followed from the top port budgets plus a wire allowance
 for each group (200 ps to the issue group, 250 ps between peers, 200 ps from
 the spine registers, 250 ps from the load registers). The first routed top
-missed them on six groups, so the budgets below were measured on the routed
-top through the linked clusters (``make boundary-budgets``, top route 7 on
-cluster run 10) and set between the top's arrival and what the cluster takes.
+missed them on six groups, so the budgets were measured on the routed top
+through the linked clusters and set between the top's arrival and what the
+cluster takes (``make boundary-budgets``, top route 7 on cluster run 10).
 Two structural changes came with them. The spine registers were copied by
 row, which takes about 180 ps off the spine buses, and every cluster input
 was given an 80 ps slew limit (section `Cluster views`_), since the top had
 left up to 520 ps of slew at cluster pins, unseen by timing on the views.
 
-The budgets given to ``exu_cluster`` are listed below. For each input group
-the table gives the latest arrival at route 7 and the latest arrival that the
-cluster of run 10 took there, which is the arrival plus the slack of its
-tightest path. A group closes when the top's arrival is within the budget and
-the cluster takes the budget.
+Budgets by group still left six groups at each corner with no single number
+that both levels met in release 1.1, because a group's latest-arriving pin
+is seldom its tightest one inside the cluster: the load parity bit arrives
+at 424.7 ps and the cluster has 467 ps in hand on it, while the load data
+bits arrive by 275.9 ps and the cluster takes them by 321.9 ps. The budgets
+are therefore given per port. Each was measured on release 1.1 (top route 16
+on cluster run 13) by ``make boundary-budgets`` with every port on a line of
+its own, and placed between the top's arrival and what the cluster takes,
+leaving the top at least 13 ps at SS where the window allows it. Only
+``dispatch_payload`` had no such window (arrival 916.7 ps, taken 896.3 ps):
+its budget is 935 ps, and the cluster closes the 50.6 ps that this takes
+from its payload write, which ran through ``BUFx2`` repeaters driving 25
+loads at 145 ps of slew.
 
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| Cluster port group                   | Kind   | Latest | Earli- | Route 7   | Cluster   | Derivation                   |
-|                                      |        | (ps)   | est    | arrival   | took (ps) |                              |
-|                                      |        |        | (ps)   | (ps)      |           |                              |
-+======================================+========+========+========+===========+===========+==============================+
-| ``issue_valid``, ``issue_index``     | input  | 760    | 25     | 767       | 692       | north port 500 + 260 to the  |
-|                                      |        |        |        |           |           | south-east cluster           |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``dispatch_*``                       | input  | 860    | 35     | 847       | 805       | north port 500 + 360 to the  |
-|                                      |        |        |        |           |           | far payload bits             |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``issue_ready``, ``issue_hold``,     | output | 840    |        |           |           | pin by 410; the top took     |
-| ``wakeup_*``                         |        |        |        |           |           | 413 at route 7               |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``result_*``                         | output | 1000   |        |           |           | pin by 250 for the peers'    |
-|                                      |        |        |        |           |           | select                       |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``pending_*``                        | output | 800    |        |           |           | pin by 450                   |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``peer_pending_*``                   | input  | 700    | 60     | 567       | 892       | peer pin 450 + 250 wire      |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``peer_result_*``                    | input  | 650    | 60     | 633       | 817       | peer pin 250 + 400 across    |
-|                                      |        |        |        |           |           | the die                      |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``spine_valid``, ``spine_tag``       | input  | 450    | -45    | 436       | 504       | row copy, clock-to-Q and     |
-|                                      |        |        |        |           |           | the tag compare's own margin |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``spine_data``, ``spine_parity``     | input  | 280    | -45    | 392       | 318       | row copy, 30 um from its     |
-|                                      |        |        |        |           |           | pins                         |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``load_valid``, ``load_tag``         | input  | 480    | 50     | 441       | 520       | load register + 250 wire,    |
-|                                      |        |        |        |           |           | tag compare's own margin     |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``load_data``, ``load_parity``       | input  | 300    | 35     | 374       | 314       | clock-to-Q about 50 + 250    |
-|                                      |        |        |        |           |           | wire, the bypass into the    |
-|                                      |        |        |        |           |           | ALU allows no more           |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``load_next_*``                      | input  | 930    | 40     | 970       | 925       | south port 625 + 305 across  |
-|                                      |        |        |        |           |           | the die                      |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``rst_n``                            | input  | 700    | 100    | 342       | 1005      | route 8 delivered 655 with   |
-|                                      |        |        |        |           |           | its hold cells               |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``cluster_enable``, ``debug_valid``, | input  | 520    | 35     | 383       | 856       | route 8 delivered 473        |
-| ``debug_tag``, ``parity_inject``     |        |        |        |           |           |                              |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``debug_done``, ``debug_data``,      | output | 800    |        |           |           | to top registers             |
-| ``debug_parity_error``,              |        |        |        |           |           |                              |
-| ``parity_error_*``                   |        |        |        |           |           |                              |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
-| ``scan_en``, ``scan_in``,            | both   | 625    | 0      | 998       | 992       | half period, as at the top   |
-| ``scan_out``                         |        |        |        |           |           |                              |
-+--------------------------------------+--------+--------+--------+-----------+-----------+------------------------------+
+The cluster alone times some ports more leniently than the linked
+hierarchy. At FF the earliest time that the linked clusters take an input
+was up to 39 ps later than the cluster alone takes it for the same budget,
+and at SS two ports took up to 7.3 ps less. Where that is so, the budget
+carries an allowance of the measured difference rounded up, so that the
+cluster's own sign-off covers the hierarchy's figure: the cluster's
+constraints write such a delay as ``[expr {BUDGET + ALLOWANCE}]`` for the
+latest arrival and ``[expr {BUDGET - ALLOWANCE}]`` for the earliest, and the
+boundary check compares the top's arrival with the budget, the first term.
+Release 1.1 did not show where the difference comes from; a likely part is
+the top's clock path below the point that the launch and the cluster's
+register share, which the cluster alone cannot see.
 
-The earliest arrivals are the top's own at FF, less about 10 ps (route 7: issue
-35, dispatch 44, peer tags 78, load tags 64, load data 47, load tags across the
-die 56, reset 135, control 45 ps). With a budget above 0 the cluster pads its
-inputs less for hold, and its fast view asks the top for that much more, which
-the top's hold repair on the fast view keeps. A spine copy sits beside its
-pins, and with 40 ps of skew allowed between top and cluster registers its
-earliest arrival at FF is about -12 ps. The spine groups therefore take
--45 ps, so the cluster pads the short write-through into its operand
-registers, and the top need not pad the net that also feeds the bypass into
-the ALU.
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| Cluster port                     | Kind   | Latest (ps)   | Earliest (ps)  | Release 1.1, SS: arrival /     |
+|                                  |        | + allowance   | - allowance    | taken; FF: arrival / taken     |
++==================================+========+===============+================+================================+
+| ``issue_valid``                  | input  | 860           | 50 - 40        | 830.4 / 900.2; 86.9 / 26.7     |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``issue_index``                  | input  | 790           | 35 - 15        | 763.2 / 787.1; 59.9 / 8.1      |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``dispatch_valid``               | input  | 850           | 75 - 45        | 810.9 / 926.9; 110.8 / 52.0    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``dispatch_index``               | input  | 880           | 70 - 40        | 852.7 / 882.6; 101.3 / 48.7    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``dispatch_payload``             | input  | 935           | 55 - 25        | 916.7 / 896.3; 76.5 / 33.4     |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``issue_ready``                  | output | pin by 400    |                | driven 326.5 / top takes 439.9 |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``issue_hold``                   | output | pin by 285    |                | 219.4 / 317.6                  |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``wakeup_valid``                 | output | pin by 330    |                | 258.6 / 346.4                  |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``wakeup_tag``                   | output | pin by 280    |                | 215.2 / 305.7                  |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``result_*``                     | output | pin by 250    |                | at most 217.9 / at least 377.6 |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``pending_*``                    | output | pin by 450    |                | at most 224.5 / at least 451.6 |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``peer_pending_*``               | input  | 700           | 60             | at most 662.7 / at least       |
+|                                  |        |               |                | 934.7; at least 90.8 / at most |
+|                                  |        |               |                | -41.6                          |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``peer_result_valid``            | input  | 720           | 60             | 668.7 / 932.5; 94.6 / 3.2      |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``peer_result_tag``              | input  | 720           | 60 - 5         | 645.9 / 878.4; 71.5 / -4.1     |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``spine_valid``                  | input  | 450           | 0 - 35         | 207.2 / 533.9; 37.0 / -48.2    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``spine_tag``                    | input  | 450 + 10      | -18 - 45       | 196.3 / 464.4; -13.2 / -23.9   |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``spine_data``, ``spine_parity`` | input  | 280           | -22 - 30       | 191.0 / 337.5; -15.0 / -32.3   |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_valid``                   | input  | 480           | 40 - 35        | 439.0 / 546.2; 88.3 / -40.2    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_tag``                     | input  | 480           | 20             | 400.3 / 515.2; 44.7 / -61.0    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_data``                    | input  | 300           | 15 - 20        | 275.9 / 321.9; 32.6 / -13.2    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_parity``                  | input  | 480           | 15 - 30        | 424.7 / 891.9; 71.5 / -26.0    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_next_valid``              | input  | 955           | 45 - 25        | 929.0 / 1016.4; 72.4 / 22.8    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``load_next_tag``                | input  | 955 + 10      | 40 - 30        | 941.4 / 954.1; 62.2 / 23.3     |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``rst_n``                        | input  | 700           | 60 - 25        | 648.8 / 1092.8; 87.0 / 36.0    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``cluster_enable``               | input  | 520           | 55 - 25        | 328.9 / 1100.1; 80.5 / 35.5    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``debug_valid``                  | input  | 520           | 20 - 20        | 354.4 / 1006.5; 45.0 / -3.2    |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``debug_tag``                    | input  | 520           | 40 - 20        | 426.9 / 981.4; 71.7 / 15.3     |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``parity_inject``                | input  | 520           | 35             | 357.2 / 1049.3; 71.7 / -23.6   |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``debug_*``, ``parity_error_*``  | output | pin by 450    |                | at most 408.8 / at least 566.7 |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``scan_en``, ``scan_in``,        | both   | 625           | 0              | timed in ``scan_shift``        |
+| ``scan_out``                     |        |               |                |                                |
++----------------------------------+--------+---------------+----------------+--------------------------------+
 
-The load data and spine data reach the ALU through the bypass in E, the
-cluster's longest path, so the cluster takes no more than about 315 ps on
-them. The top's load registers are held at about 150 um from the south edge by
-the load input path below, so the load data budget stays at 300 ps and the
-top's wiring must meet it. Four groups had negative total slack at route 7
-(issue -75, dispatch -42, load data -60 and the load tags across the die
--45 ps), so they close only if the top's wiring comes near the estimates
-below and the cluster takes the tighter budgets. The top's ``func`` mode holds
-``scan_en`` at 0, so the scan ports carry no function there and are timed in
-``scan_shift``.
+An output's budget is the time by which the cluster drives its pin; its
+output delay is 1250 ps less that. A spine copy sits beside its pins, so the
+cluster takes the spine buses ahead of its clock and pads the short
+write-through into its operand registers itself, rather than the top padding
+the net that also feeds the bypass into the ALU. The load data and spine
+data reach the ALU through the bypass in E, the cluster's longest path, so
+the cluster takes no more than about 320 ps on them, and the top's load
+registers are held at about 150 um from the south edge by the load input
+path below. The top's ``func`` mode holds ``scan_en`` at 0, so the scan
+ports carry no function there and are timed in ``scan_shift``. The top
+itself is not constrained by these budgets: it times the cluster pins on the
+cluster's views, so a top arrival stays within its budget only by the margin
+left above, which the boundary check measures on every build.
 
 The wire estimates are listed below for the worst cluster instance, against
 the allowance that the budgets above leave the top. The distances use the

@@ -308,3 +308,88 @@ setup at SS, +3.1 ps hold at FF). The top's load buses still arrive at
 their nets already had negative slack when the first global route started.
 The next step is a set of budgets taken from these figures, with the
 cluster closed again against them.
+
+Budgets per port, from release 1.1
+==================================
+
+In release 1.1 six groups missed at each corner, but flat timing passed, so
+the misses came from grouping. Split per port (``make -f scripts/hierarchy.mk
+boundary-budgets-SS boundary-budgets-FF`` in the release 1.1 build, with
+``BOUNDARY_CLUSTER_SDC`` set to that release's cluster constraints written
+with each port on a line of its own, same values), a group's latest pin is
+seldom its tightest one: ``load_parity`` arrives at 424.7 ps with 467 ps in
+hand in the cluster, while ``load_data`` arrives by 275.9 ps and the cluster
+takes it by 321.9 ps. At SS only ``dispatch_payload`` had no budget that both
+levels met; at FF every port had one.
+
+The cluster alone was timed per port on its sign-off database and extraction
+(``scripts/port_slack.tcl``, column Alone: worst setup slack at SS, hold slack
+at FF, under release 1.1's budgets). Comparing it with what the linked
+clusters take showed that at FF the hierarchy takes an input up to 39 ps
+later than the cluster alone (``dispatch_valid`` 39.4, ``spine_tag`` 37.4,
+``issue_valid`` 34.7, ``load_valid`` 31.8 ps), and at SS ``load_next_tag``
+and ``spine_tag`` 7.3 and 5.4 ps earlier. The new earliest budgets take that
+difference, rounded up over 3 ps to the next 5 ps, as an allowance in the
+cluster's constraints, and those two latest budgets take 10 ps. Which part of
+the clock network makes the difference was not measured.
+
+Arrival and taken are ``make boundary-budgets`` figures of release 1.1, in ps
+from the cluster's reference register; for an output the arrival is the time
+the cluster drives its pin and the taken time is the latest the top takes.
+Latest and Earliest are the new budgets with their allowances (constraints of
+commit abc31a9). For an output, Latest is the time by which the cluster
+drives its pin.
+
+==================== ======= ======== ===== ======= ======= ======== ===== ========
+Port                 SS arr. SS taken Alone Latest  FF arr. FF taken Alone Earliest
+==================== ======= ======== ===== ======= ======= ======== ===== ========
+issue_valid          830.4   900.2    122.4 860     86.9    26.7     33.0  50 -40
+issue_index          763.2   787.1    16.9  790     59.9    8.1      24.2  35 -15
+dispatch_valid       810.9   926.9    26.3  850     110.8   52.0     22.4  75 -45
+dispatch_index       852.7   882.6    14.0  880     101.3   48.7     22.5  70 -40
+dispatch_payload     916.7   896.3    24.4  935     76.5    33.4     22.1  55 -25
+issue_ready          326.5   439.9    43.8  400
+issue_hold           219.4   317.6    162.9 285
+wakeup_valid         258.6   346.4    63.4  330
+wakeup_tag           215.2   305.7    154.4 280
+result_valid         178.0   418.6    78.1  250
+result_tag           182.8   377.6    65.3  250
+result_data          209.7   749.5    22.5  250
+result_parity        217.9   787.1    21.6  250
+pending_r_valid      211.0   535.8    232.9 450
+pending_r_tag        207.9   479.9    240.2 450
+pending_p_valid      224.5   542.2    218.1 450
+pending_p_tag        166.4   451.6    263.6 450
+peer_pending_r_valid 632.6   958.0    239.2 700     102.4   -47.0    86.0  60
+peer_pending_r_tag   662.7   934.7    210.0 700     90.8    -41.6    92.7  60
+peer_pending_p_valid 652.7   985.5    245.5 700     116.1   -51.7    93.2  60
+peer_pending_p_tag   656.8   944.4    211.5 700     106.6   -45.0    100.0 60
+peer_result_valid    668.7   932.5    248.7 720     94.6    3.2      45.4  60
+peer_result_tag      645.9   878.4    202.1 720     71.5    -4.1     65.7  60 -5
+spine_valid          207.2   533.9    57.8  450     37.0    -48.2    33.0  0 -35
+spine_tag            196.3   464.4    19.8  450 +10 -13.2   -23.9    16.3  -18 -45
+spine_data           191.0   337.5    17.8  280     -15.0   -32.3    13.6  -22 -30
+spine_parity         138.2   790.4    482.9 280     -8.1    -32.2    13.6  -22 -30
+load_valid           439.0   546.2    55.2  480     88.3    -40.2    122.0 40 -35
+load_tag             400.3   515.2    18.5  480     44.7    -61.0    105.8 20
+load_data            275.9   321.9    19.9  300     32.6    -13.2    62.1  15 -20
+load_parity          424.7   891.9    588.6 480     71.5    -26.0    85.6  15 -30
+load_next_valid      929.0   1016.4   74.0  955     72.4    22.8     38.2  45 -25
+load_next_tag        941.4   954.1    31.4  955 +10 62.2    23.3     42.2  40 -30
+rst_n                648.8   1092.8   395.8 700     87.0    36.0     83.9  60 -25
+cluster_enable       328.9   1100.1   576.3 520     80.5    35.5     19.0  55 -25
+debug_valid          354.4   1006.5   486.4 520     45.0    -3.2     55.1  20 -20
+debug_tag            426.9   981.4    428.3 520     71.7    15.3     36.0  40 -20
+parity_inject        357.2   1049.3   537.2 520     71.7    -23.6    36.3  35
+debug_done           166.3   566.7    263.5 450
+debug_data           205.4   726.5    227.8 450
+debug_parity_error   391.5   819.6    23.2  450
+parity_error_valid   408.8   731.2    12.0  450
+parity_error_tag     126.0   799.4    276.5 450
+==================== ======= ======== ===== ======= ======= ======== ===== ========
+
+On release 1.1's cluster database the new constraints leave five misses
+(``scripts/port_slack.tcl``): ``dispatch_payload`` -50.6, ``wakeup_valid``
+-16.6, ``issue_index`` -13.1 and ``dispatch_index`` -6.0 ps at SS, and
+``spine_tag`` -1.7 ps at FF. The cluster is closed again against them in the
+next clean build; its result is recorded below when it is in.

@@ -116,6 +116,12 @@ check-hierarchy-cases:
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_no_min.sdc,\
 	    has no -min delay of its own)
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_unparsed.sdc,\
+	    goes the wrong way for -max)
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_unread.sdc,\
+	    unparsed delay line)
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) clock-tree \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) FLAT_SDC=tests/cases/flat_clock_stopped.sdc,\
 	    has no arrival of clk)

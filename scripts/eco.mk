@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # eco.mk
-# Buffer ECO on a copy of the routed cluster database
+# Buffer ECO on a copy of a routed database, either level
 # ----------------------------------------------------------------------------
 
-# Three openroad sessions on a copy of the cluster's routed database, each
+# Three openroad sessions on a copy of a level's routed database
+# (ECO_BLOCK = exu_cluster or exu, with that level's flow configuration), each
 # on at most four threads: the timing session chooses the buffers on
 # extracted wiring (eco_select.tcl), the access session stores the pin
 # access of the routed masters (eco_access.tcl), and the editing session
@@ -11,8 +12,12 @@
 # run this step, and the flow's results are only read. On run 11's database
 # each of the router's first two passes took 26 minutes and the editing
 # session held 16.9 GB, so the step wants an otherwise idle machine.
-ECO_DIR      ?= build/eco
-ECO_SOURCE   ?= $(CLUSTER_RESULTS)/5_2_route.odb
+ECO_BLOCK    ?= exu_cluster
+ifeq ($(filter $(ECO_BLOCK),exu_cluster exu),)
+$(error ECO_BLOCK is $(ECO_BLOCK), neither exu_cluster nor exu)
+endif
+ECO_DIR      ?= build/eco/$(ECO_BLOCK)
+ECO_SOURCE   ?= $(BUILD_DIR)/$(ECO_BLOCK)/results/asap7/$(ECO_BLOCK)/base/5_2_route.odb
 ECO_THREADS  := 4
 
 ECO_ABS      := $(abspath $(ECO_DIR))
@@ -24,7 +29,7 @@ ECO_OUT      := $(ECO_ABS)/5_2_route_eco.odb
 
 # One session through ORFS: $(call eco_session,LOG,SCRIPT,VARIABLES)
 eco_session = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-                  DESIGN_CONFIG=$(abspath flow/exu_cluster/config.mk) WORK_HOME=$(ECO_ABS)/work \
+                  DESIGN_CONFIG=$(abspath flow/$(ECO_BLOCK)/config.mk) WORK_HOME=$(ECO_ABS)/work \
                   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)" \
                   run RUN_SCRIPT=$(abspath flow/lib/$(2)) RUN_LOG_NAME_STEM=$(1) $(3)
 

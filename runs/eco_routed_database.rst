@@ -121,3 +121,44 @@ untouched routed database in a fresh session finds 123 markers in a 40 um
 square where the routing session ended with none. The per-pass marker
 reports and the count of nets left to route were added to ``eco.tcl`` after
 this trial and have not run yet.
+
+Three sessions on release 1.1's cluster
+=======================================
+
+``make eco`` ran once more, on a copy of release 1.1's routed cluster
+(cluster run 13, ``5_2_route.odb``), at commit dccb417, with four threads
+and the constraints of that commit, which carry the per-port budgets. Under
+them the timing session found setup -53.8 ps at SS (the ``dispatch_payload``
+fan-out into the destination tag copies) and hold -2.4 ps at FF, and chose 16
+hold buffers (``BUFx2`` ahead of register scan and data pins within 20 ps of
+hold at FF) and 4 setup buffers, each taking 10 to 24 of the tag copies'
+loads off a payload net. The access session put the 147 Vt-swapped cells
+back on their routed masters, and the editing session added the 20 cells,
+gave them the access points of their classes, removed the wires of 227 nets
+that met a region edge, and routed 267 nets. The cluster flow of the next
+build ran beside it, and the machine kept at least 14 GB free.
+
+=========================  ===========  ============  ==========
+Router pass                Markers      Elapsed       Peak
+=========================  ===========  ============  ==========
+0                          1,719        about 27 min  16.5 GB
+1                          491          about 22 min
+2                          444 (481)    8 min 52 s
+3                          4            7 min 9 s
+4                          0            19 s
+=========================  ===========  ============  ==========
+
+The router took 1 h 8 min and the three sessions 77 min. The editing session
+then put the 147 Vt swaps back (``FLW-0949``), placed 57,170 fill cells and
+ended with ``FLW-0952 ECO: routed with 0 violations``; its final marker
+report is empty. So the stage that adds cells to the routed cluster now
+ends clean.
+
+The buffers themselves did little: a timing session on a copy of the result
+(``eco_select.tcl`` again) found setup -52.2 ps and hold -2.3 ps, where the
+first had found -53.8 and -2.4 ps. The hold buffers only go between
+registers, and the worst hold end is a ``spine_tag`` input; a ``BUFx2``
+taking 24 of 34 loads leaves the payload net's own driver as weak as before.
+Not run on the result: the flow's final stage, GDS, antenna check and a
+sign-off run. Choosing better changes (the port paths, sizes, a stronger
+driver) is open.

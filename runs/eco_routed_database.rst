@@ -162,3 +162,58 @@ taking 24 of 34 loads leaves the payload net's own driver as weak as before.
 Not run on the result: the flow's final stage, GDS, antenna check and a
 sign-off run. Choosing better changes (the port paths, sizes, a stronger
 driver) is open.
+
+The same stage on the top
+=========================
+
+``make eco`` takes ``ECO_BLOCK`` (``exu_cluster`` or ``exu``) and runs the
+same three sessions with that level's flow configuration. The timing
+session now also takes hold ends that start at an input port or a macro
+and end at a macro pin, finds a macro's bus pin by its bit
+(``g_cluster[3].u_cluster/spine_data[89]``, where the first form of the
+session stopped with ``STA-2200``), and sizes: on each path within the setup
+margin, the buffer or inverter with the longest stage goes up two drive
+strengths of its kind and threshold voltage, the flow's hold buffers aside.
+
+On a copy of release 1.1's routed top (route 16), with release 1.1's cluster
+views, four threads, 19:05 to 19:32 UTC:
+
+- The timing session, extracting by itself, found setup +19.8 ps at SS and
+  hold +8.9 ps at FF, and chose 16 hold buffers (ten on AXI write inputs to
+  the register block, six from spine registers and a dispatch port to
+  cluster pins) and one size (``wire9297`` ``BUFx12f`` to ``BUFx16f`` on
+  the dispatch path).
+- The editing session added 16 cells and resized one, removed the wires of
+  42 nets at region edges, and routed 76 nets: 201, 10, 5 and 0 markers in
+  22 min, 17.9 GB at the peak. The 4 Vt swaps went back, fill followed, and
+  the session ended with ``FLW-0952 ECO: routed with 0 violations``.
+
+Not run on the result: timing, the final stage, GDS, antenna check and a
+sign-off run.
+
+Selection on release 1.2's cluster
+==================================
+
+The cluster of the release 1.2 build misses sign-off by -14.3 ps at SS, on
+three paths from ``dispatch_payload`` into the payload macro's write data
+(``runs/release_1_2.rst``). The timing session was run on that routed
+database twice, and agreed with neither sign-off nor the flow's final
+report:
+
+================================== ============= ===========
+Timing of release 1.2's cluster    Setup, SS     Hold, FF
+================================== ============= ===========
+Sign-off run                       -14.3 ps      +0.4 ps
+Flow's final report                -13.6 ps      -3.1 ps
+Timing session, own extraction     -6.3 ps       -9.7 ps
+Timing session, sign-off SPEFs     -6.3 ps       -7.3 ps
+================================== ============= ===========
+
+With the sign-off SPEFs, 1,001 names of clock nets and buffers, which hold a
+``/`` (``clknet_2_1__leaf_u_payload/skid_clk``), were not found in the
+routed database, so the clock tree kept no parasitics there. Both sessions
+would have put hold buffers on ``dispatch_payload[45]``, ``[44]`` and
+``[42]`` into the macro, which sign-off finds met, and would have slowed
+the paths it finds failing. So the ECO was not routed on this database.
+Making the timing session agree with sign-off (the names, the Liberty set,
+the extraction) comes before the stage can close sign-off misses.

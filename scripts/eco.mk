@@ -19,6 +19,11 @@ endif
 ECO_DIR      ?= build/eco/$(ECO_BLOCK)
 ECO_SOURCE   ?= $(BUILD_DIR)/$(ECO_BLOCK)/results/asap7/$(ECO_BLOCK)/base/5_2_route.odb
 ECO_THREADS  := 4
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name the sign-off run's extraction for
+# the timing session; left empty, the session extracts by itself. On release
+# 1.2's cluster, 1,001 clock net names of the sign-off SPEF were not found in
+# the routed database, so the option is not the default.
+ECO_SPEF     := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)))
 
 ECO_ABS      := $(abspath $(ECO_DIR))
 ECO_COPY     := $(ECO_ABS)/5_2_route_copy.odb
@@ -42,7 +47,7 @@ $(ECO_COPY): $(ECO_SOURCE)
 	cp $< $@
 
 $(ECO_CHANGES): $(ECO_COPY) flow/lib/eco_select.tcl | cells
-	$(call eco_session,eco_select,eco_select.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_CHANGES=$@)
+	$(call eco_session,eco_select,eco_select.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_CHANGES=$@ $(ECO_SPEF))
 
 $(ECO_ACCESS) $(ECO_VT) &: $(ECO_COPY) flow/lib/eco_access.tcl | cells
 	$(call eco_session,eco_access,eco_access.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_ODB_OUT=$(ECO_ACCESS) ECO_VT=$(ECO_VT))

@@ -19,17 +19,44 @@ read_sdc $::env(BLOCK_SDC)
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The constraints are read again once the wiring is extracted, as in
-# vt_swap_select.tcl, and set_load is timed rightly only once the
-# parasitics come back through a SPEF.
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FLOW_LIB_DIR)/extract.tcl
-extract_with_vias
-read_sdc $::env(BLOCK_SDC)
-
-set spef [file rootname $::env(ECO_CHANGES)].spef
-write_spef $spef
-read_spef $spef
+# The sign-off run's extraction, one SPEF a corner (ECO_SPEF_SLOW,
+# ECO_SPEF_FAST), where it exists: the database's nets are those of the
+# final database that it extracted, since fill and Vt swaps add no net.
+# Otherwise the flow's own extraction. The constraints are read again once
+# the wiring is extracted, as in vt_swap_select.tcl, and set_load is timed
+# rightly only once the parasitics come back through a SPEF.
+set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
+set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
+if {$spef_slow ne "" && $spef_fast ne ""} {
+    foreach file [list $spef_slow $spef_fast] {
+        if {![file readable $file]} { utl::error FLW 956 "ECO select: no SPEF $file" }
+    }
+    # Names are read with the SPEF's own hierarchy divider, as the sign-off
+    # session reads them, since the flat database keeps '/' inside names.
+    foreach {corner file} [list slow $spef_slow fast $spef_fast] {
+        set handle [open $file]
+        set divider ""
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+            if {[regexp {^\*D_NET} $line]} break
+        }
+        close $handle
+        if {$divider eq ""} { utl::error FLW 958 "ECO select: no *DIVIDER in $file" }
+        sta::set_path_divider $divider
+        read_spef -corner $corner $file
+        sta::set_path_divider /
+    }
+    utl::info FLW 957 "ECO select: sign-off parasitics $spef_slow and $spef_fast"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_LIB_DIR)/extract.tcl
+    extract_with_vias
+    read_sdc $::env(BLOCK_SDC)
+    set spef [file rootname $::env(ECO_CHANGES)].spef
+    write_spef $spef
+    read_spef $spef
+    utl::info FLW 957 "ECO select: parasitics extracted in this session"
+}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -42,14 +69,23 @@ proc pattern {name} {
     return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
 }
 
+# A pin by name: the instance part matched literally, the pin part as it
+# stands, since a macro's bus pin (g_cluster[3].u_cluster/spine_data[89])
+# is a bus bit, not a name with brackets in it.
+proc pin_pattern {name} {
+    if {![regexp {^(.*)/([^/]*)$} $name -> instance pin]} { return $name }
+    return "[pattern $instance]/$pin"
+}
+
 set block   [ord::get_db_block]
 set changes {}
 
 # ============================================================================
 # Hold buffers
 # ============================================================================
-# One buffer ahead of the data pin of each register-to-register endpoint
-# within the hold margin at the fast corner, taken only if the endpoint's
+# One buffer ahead of the data pin of each endpoint inside the block (a
+# register or a macro pin, from any start), within the hold margin at the
+# fast corner, taken only if the endpoint's
 # setup slack at the slow corner covers the buffer's delay. The path ends
 # are read out first, because a pin slack query updates timing and leaves
 # the path ends dangling.
@@ -57,11 +93,6 @@ set hold_cell   [setting ECO_HOLD_CELL BUFx2_ASAP7_75t_R]
 set hold_margin [setting ECO_HOLD_MARGIN 20.0]
 set hold_limit  [setting ECO_HOLD_COUNT 16]
 set setup_room  [setting ECO_SETUP_ROOM 40.0]
-
-set outputs [dict create]
-foreach pin [all_registers -output_pins] { dict set outputs [get_full_name $pin] 1 }
-set inputs [dict create]
-foreach pin [all_registers -data_pins] { dict set inputs [get_full_name $pin] 1 }
 
 set ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
@@ -74,9 +105,9 @@ set held 0
 foreach end $ends {
     lassign $end from to slack
     if {$held >= $hold_limit} break
-    if {![dict exists $outputs $from] || ![dict exists $inputs $to]} continue
-    if {[get_property [get_pins [pattern $to]] slack_max] < $setup_room} continue
-    lappend changes [list insert_buffer -buffer_cell $hold_cell -load_pins [list [pattern $to]] \
+    if {[get_ports -quiet $to] ne ""} continue
+    if {[get_property [get_pins [pin_pattern $to]] slack_max] < $setup_room} continue
+    lappend changes [list insert_buffer -buffer_cell $hold_cell -load_pins [list [pin_pattern $to]] \
                          -buffer_name eco_hold_$held -net_name eco_hold_net_$held]
     utl::info FLW 940 "ECO select: hold [format %.1f $slack] ps, $from to $to"
     incr held
@@ -109,7 +140,7 @@ foreach entry $paths {
     lassign $entry slack pins
     if {$buffered >= $setup_limit} break
     foreach name $pins {
-        set pin [get_pins -quiet [pattern $name]]
+        set pin [get_pins -quiet [pin_pattern $name]]
         if {$pin eq "" || [get_property $pin direction] ne "output"} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
@@ -121,7 +152,7 @@ foreach entry $paths {
             if {$load_name in $pins} continue
             set load_slack [get_property $load slack_max]
             if {$load_slack ne "" && $load_slack > $setup_room} {
-                lappend off [pattern $load_name]
+                lappend off [pin_pattern $load_name]
             }
         }
         if {[llength $off] < 2} continue
@@ -134,9 +165,75 @@ foreach entry $paths {
     }
 }
 
+# ============================================================================
+# Sizes
+# ============================================================================
+# On each path within the setup margin at the slow corner, the buffer or
+# inverter with the longest stage (its own delay and the wire after it) goes
+# up two drive strengths of the same kind and threshold voltage, if the
+# library has them and the flow may use them. Each cell is sized once, and
+# the flow's hold buffers (hold*) are left as they are.
+set size_limit [setting ECO_SIZE_COUNT 20]
+set dont_use {}
+if {[info exists ::env(DONT_USE_CELLS)]} { set dont_use $::env(DONT_USE_CELLS) }
+set drives {2 3 4 5 6f 8 10 12 12f 16f 20 24}
+proc stronger {master} {
+    global drives dont_use
+    if {![regexp {^(BUF|INV)x(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive flavor]} { return "" }
+    set at [lsearch -exact $drives $drive]
+    if {$at < 0} { return "" }
+    set found ""
+    foreach next [lrange $drives [expr {$at + 1}] [expr {$at + 2}]] {
+        set name ${kind}x${next}_ASAP7_75t_$flavor
+        if {[get_lib_cells -quiet */$name] eq ""} continue
+        set banned 0
+        foreach pattern $dont_use { if {[string match $pattern $name]} { set banned 1 } }
+        if {!$banned} { set found $name }
+    }
+    return $found
+}
+
+set sized   0
+set resized [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                  -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    if {$sized >= $size_limit} break
+    set best {}
+    set previous_pin ""
+    set stage_start [get_property [lindex [get_property $path points] 0] arrival]
+    foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set time [get_property $point arrival]
+        if {$previous_pin ne "" && [get_property $previous_pin direction] eq "output" &&
+            ![$previous_pin is_top_level_port]} {
+            set stage [expr {$time - $stage_start}]
+            set instance [get_cells -of_objects $previous_pin]
+            set name [get_full_name $instance]
+            set master [get_property $instance ref_name]
+            set next [stronger $master]
+            # The flow's hold buffers keep their size, which hold asked for.
+            set hold_cell_here [regexp {(^|/)hold[0-9]+$} $name]
+            if {$next ne "" && !$hold_cell_here && ![dict exists $resized $name] &&
+                ($best eq "" || $stage > [lindex $best 0])} {
+                set best [list $stage $name $master $next [get_property $path slack]]
+            }
+        }
+        if {[get_property $pin direction] eq "input" || [$pin is_top_level_port]} {
+            set stage_start $time
+        }
+        set previous_pin $pin
+    }
+    if {$best eq ""} continue
+    lassign $best stage name master next slack
+    dict set resized $name 1
+    lappend changes [list replace_cell [pattern $name] $next]
+    utl::info FLW 955 "ECO select: setup [format %.1f $slack] ps, $name $master to $next (stage [format %.1f $stage] ps)"
+    incr sized
+}
+
 set handle [open $::env(ECO_CHANGES) w]
 foreach change $changes {
     puts $handle $change
 }
 close $handle
-utl::info FLW 942 "ECO select: $held hold and $buffered setup buffers in $::env(ECO_CHANGES)"
+utl::info FLW 942 "ECO select: $held hold and $buffered setup buffers, $sized sizes in $::env(ECO_CHANGES)"

@@ -56,7 +56,7 @@ input_ns = [0.030, 0.880]
 [[timing.port]]
 name     = "dispatch_payload*"
 modes    = ["func", "scan_shift"]
-input_ns = [0.030, 0.935]
+input_ns = [0.040, 0.925]
 
 [[timing.port]]
 name      = "issue_ready"

@@ -915,10 +915,15 @@ are therefore given per port. Each was measured on release 1.1 (top route 16
 on cluster run 13) by ``make boundary-budgets`` with every port on a line of
 its own, and placed between the top's arrival and what the cluster takes,
 leaving the top at least 13 ps at SS where the window allows it. Only
-``dispatch_payload`` had no such window (arrival 916.7 ps, taken 896.3 ps):
-its budget is 935 ps, and the cluster closes the 50.6 ps that this takes
-from its payload write, which ran through ``BUFx2`` repeaters driving 25
-loads at 145 ps of slew.
+``dispatch_payload`` had no such window (arrival 916.7 ps, taken 896.3 ps).
+Its budget was first 935 ps latest and 55 ps earliest. The cluster closed
+against that misses setup by 14.3 ps at SS on payload bits into the
+macro's write data (release 1.2 build), where the 30 ps earliest arrival
+left for it, against the macro's 50 ps hold and 10 ps of hold uncertainty,
+needed two hold buffers of 117 ps at SS in the same path. The top had
+delivered the bus with 18.3 ps to spare at SS and 21.5 ps at FF, so 10 ps
+of each margin goes to the cluster: 925 ps latest and 65 ps earliest.
+Release 1.1's top meets both with 8.3 ps at SS and 11.5 ps at FF.
 
 The cluster alone times some ports more leniently than the linked
 hierarchy. At FF the earliest time that the linked clusters take an input
@@ -945,7 +950,7 @@ register share, which the cluster alone cannot see.
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``dispatch_index``               | input  | 880           | 70 - 40        | 852.7 / 882.6; 101.3 / 48.7    |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
-| ``dispatch_payload``             | input  | 935           | 55 - 25        | 916.7 / 896.3; 76.5 / 33.4     |
+| ``dispatch_payload``             | input  | 925           | 65 - 25        | 916.7 / 896.3; 76.5 / 33.4     |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``issue_ready``                  | output | pin by 400    |                | driven 326.5 / top takes 439.9 |
 +----------------------------------+--------+---------------+----------------+--------------------------------+

@@ -79,6 +79,7 @@ global route 15 (top) (24)   exu          global route   +44.0      0      +49.3
 route 15 (top) (24)          exu          sign-off       +22.4      0      +9.9     0     0         -
 route 13 (25)                exu_cluster  sign-off       +12.0      0      +13.5    0     0         5,992
 route 16 (top) (26)          exu          sign-off       +22.4      0      +9.9     0     0         -
+route 14 (27)                exu_cluster  sign-off       -14.3      -22.9  +0.4     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -145,6 +146,10 @@ route 16 (top) (26)          exu          sign-off       +22.4      0      +9.9 
 (26) Route 16, release 1.1 at commit e9e5604, from the top's synthesis on
      the views of run 13; its routing and figures repeat route 15. SIGNOFF
      PASS in the recorded and the release run.
+(27) Cluster run 14, the release 1.2 build at commit abc31a9, closed against
+     the per-port budgets; SIGNOFF FAIL on three payload bits into the
+     macro. The build was lost with its machine before the top's sign-off.
+     Record of release 1.2.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -176,3 +181,4 @@ The records of the runs that decided something:
 - `Release 1.0 build from a clean checkout <release_1_0.rst>`_
 - `Top routes 14 and 15: port net layers and leaf copies <exu_route_14.rst>`_
 - `Release 1.1 build from a clean checkout <release_1_1.rst>`_
+- `Release 1.2 build from a clean checkout <release_1_2.rst>`_

@@ -119,15 +119,19 @@ short:
   again against them ([budget record](runs/exu_partition_budgets.rst)).
 - Flat timing passes with little margin: +1.0 ps of setup at SS and +3.1 ps
   of hold at FF.
-- An ECO stage that adds cells to a routed database (`make eco`, three
-  sessions on a copy of the cluster's routed database) has not ended clean.
-  An empty change list showed that the router's stop on a pin without an
-  access point comes from any incremental route in a fresh session, where a
-  kept wire ends at a region edge. The new recipe gets past it, but its only
-  trial was stopped by the out-of-memory killer in the third pass at 505
-  markers ([record](runs/eco_routed_database.rst)). The top has no ECO stage
-  yet. Setup and hold are repaired before detailed routing and by Vt swaps
-  chosen on extracted wiring after it.
+- The ECO stage that adds cells to a routed database (`make eco`, three
+  sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
+  or `exu`) now ends clean at both levels: on release 1.1's cluster with 20
+  buffers (router markers 1,719, 491, 444, 4, 0; 77 min, 16.5 GB) and on
+  release 1.1's top with 16 hold buffers and one size (201, 10, 5, 0; 22
+  min, 17.9 GB). It is not part of the flow yet: the timing session that
+  chooses the changes does not agree with sign-off on the same database
+  (on release 1.2's cluster it saw -6.3 ps where sign-off gives -14.3 ps),
+  the cluster's 20 buffers moved its setup by 1.6 ps only, and the top's
+  ECO database was not timed or streamed
+  ([record](runs/eco_routed_database.rst)). Setup and hold are repaired
+  before detailed routing and by Vt swaps chosen on extracted wiring after
+  it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck
   at 1 on a second `exu_cluster` that it drives at its own ports, since no
   `exu` port shows it: every load write at the top is announced a cycle
@@ -169,7 +173,7 @@ d9926a6 with an empty `HOME`. Other targets:
 | `make reset-check`, `make scan-check` | four-state reset simulation and scan shift through every chain |
 | `make flat-timing`, `make clock-tree`, `make idle-power` | flat timing, clock insertion and skew through the hierarchy, idle power ratio |
 | `make boundary-budgets` | every cluster port group's arrival through the linked hierarchy against its budget, at SS and FF |
-| `make eco` | the buffer ECO on a copy of the cluster's routed database, three sessions (not yet ending clean, see the ECO record) |
+| `make eco` | the buffer ECO on a copy of a level's routed database (`ECO_BLOCK=exu_cluster` or `exu`), three sessions; not part of the flow, see the ECO record |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, cell list) in `build/handoff`, each read back by a second tool |
 | `make model` | the Murphi runs of the interlock and bypass |
 | `make check-cases`, `make check-sim-cases`, `make check-hierarchy-cases` | each of the project's own checks failing on its bad input |

@@ -70,15 +70,23 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic} continue
 
+    # An input port keeps its net and the loads move to the buffer's output.
+    # Moved the other way, the loads' net keeps the port's name, and the
+    # written netlist drives the input port from the buffer.
     set stem "port_scan_${kind}_$chain"
     set inst [odb::dbInst_create $block $port_buffer ${stem}_buffer]
     set wire [odb::dbNet_create $block $stem]
-    $bterm disconnect
-    $bterm connect $wire
     if {$kind eq "in"} {
-        [$inst findITerm A] connect $wire
-        [$inst findITerm Y] connect $net
+        set loads [$net getITerms]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $wire
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $wire
     } else {
+        $bterm disconnect
+        $bterm connect $wire
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $wire
     }

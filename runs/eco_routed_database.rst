@@ -217,3 +217,39 @@ would have put hold buffers on ``dispatch_payload[45]``, ``[44]`` and
 the paths it finds failing. So the ECO was not routed on this database.
 Making the timing session agree with sign-off (the names, the Liberty set,
 the extraction) comes before the stage can close sign-off misses.
+
+Why the timing session disagrees with sign-off
+==============================================
+
+The release 1.3 build's cluster was timed in short sessions of the same
+kind on its routed and final databases, with the sign-off run's SPEFs. Each
+row below changes one thing against the sign-off run, which times one
+corner a session on its own copy of the final database.
+
+============================================== ========= ========= ===============
+Session on release 1.3's cluster               Setup, SS Hold, FF  Payload write,
+                                                                   setup at SS
+============================================== ========= ========= ===============
+Sign-off run                                   +0.24 ps  +1.13 ps  +10.87 ps
+Sign-off's database, SS alone, stock Liberty   +0.24 ps  -         +10.87 ps
+The same, with OCV analysis set                +0.24 ps  -         +10.87 ps
+The same, with sign-off's mended clock gates   +0.24 ps  -         +10.87 ps
+Both corners, constraints after the SPEFs      +0.35 ps  +1.16 ps  +10.77 ps
+Both corners, constraints before the SPEFs     +9.37 ps  +6.65 ps  +1.74 ps
+Routed database, both corners, after the SPEFs -21.75 ps -11.67 ps +32.86 ps
+============================================== ========= ========= ===============
+
+Two faults explain the disagreement. The constraints take the reference
+register's latency (``at_mean_arrival``) when they are read, so read ahead
+of the parasitics they move every port path: by 9.1 ps on
+``parity_error_valid[0]`` and 9.0 ps on the payload write. The timing
+session read them before the sign-off SPEFs and not again; it now reads
+them again after the SPEFs. The second fault is the database: on the
+routed database (``5_2_route.odb``, which the stage copies) 1,000 clock net
+names of the SPEF are not found (``clknet_2_3__leaf_u_payload/skid_clk``),
+while every name is found on the sign-off run's copy of the final database.
+Without their parasitics, and without the 161 Vt swaps that come after
+routing, the routed database times 22 ps worse at SS. Why the names differ
+between the two databases was not found. Until it is, the stage's choice
+can be made on the sign-off run's own database and applied to the routed
+copy by instance name, which was not tried.

@@ -22,9 +22,11 @@ read_sdc $::env(BLOCK_SDC)
 # The sign-off run's extraction, one SPEF a corner (ECO_SPEF_SLOW,
 # ECO_SPEF_FAST), where it exists: the database's nets are those of the
 # final database that it extracted, since fill and Vt swaps add no net.
-# Otherwise the flow's own extraction. The constraints are read again once
-# the wiring is extracted, as in vt_swap_select.tcl, and set_load is timed
-# rightly only once the parasitics come back through a SPEF.
+# Otherwise the flow's own extraction. Either way the constraints are read
+# again once the parasitics are in, since at_mean_arrival takes its
+# reference register's latency when the constraints are read: read ahead of
+# them, the port paths moved by up to 9 ps against sign-off. set_load is
+# timed rightly only once the parasitics come back through a SPEF.
 set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
 set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
 if {$spef_slow ne "" && $spef_fast ne ""} {
@@ -46,6 +48,7 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
         read_spef -corner $corner $file
         sta::set_path_divider /
     }
+    read_sdc $::env(BLOCK_SDC)
     utl::info FLW 957 "ECO select: sign-off parasitics $spef_slow and $spef_fast"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl

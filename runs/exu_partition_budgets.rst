@@ -419,3 +419,13 @@ part alone would not clearly close the path: the 10 ps of setup is less
 than the miss, and how much hold buffering 10 ps at FF saves depends on the
 buffers the repair picks. The cluster is rebuilt with both in the next
 clean build.
+
+In the release 1.3 build (commit 95ad8bf) the cluster meets every port
+budget at sign-off: setup +0.24 ps at SS, on ``parity_error_valid[0]``
+against its 450 ps output budget, and +10.9 ps on the payload write, where
+the release 1.2 build had -14.3 ps; hold +1.1 ps at FF, on
+``issue_index[2]`` into the macro's read address. The payload write still
+passes two hold buffers, so the gain came from the 10 ps of latest budget
+and from placement, not from the earliest budget. The top built on this
+cluster, and the boundary check against the per-port budgets, had not
+finished when this record was written.

@@ -80,6 +80,9 @@ route 15 (top) (24)          exu          sign-off       +22.4      0      +9.9 
 route 13 (25)                exu_cluster  sign-off       +12.0      0      +13.5    0     0         5,992
 route 16 (top) (26)          exu          sign-off       +22.4      0      +9.9     0     0         -
 route 14 (27)                exu_cluster  sign-off       -14.3      -22.9  +0.4     0     0         -
+global route 15 (28)         exu_cluster  global route   -18.4      -28.3  -        0     -         -
+route 15 (28)                exu_cluster  sign-off       +0.24      0      +1.1     0     0         6,009
+global route 15b (29)        exu_cluster  global route   -15.0      -20.6  -        0     -         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -150,6 +153,12 @@ route 14 (27)                exu_cluster  sign-off       -14.3      -22.9  +0.4 
      the per-port budgets; SIGNOFF FAIL on three payload bits into the
      macro. The build was lost with its machine before the top's sign-off.
      Record of release 1.2.
+(28) Cluster run 15, the release 1.3 build at commit 95ad8bf, on the
+     dispatch payload budget of 925 and 65 ps; 161 Vt swaps after routing.
+     SIGNOFF FAIL on the structure check alone (the scan_in[3] port
+     buffer). Record of release 1.3.
+(29) Run 15 with an earliest dispatch payload budget of 70 ps, beside the
+     release build; stopped in its second detailed routing pass.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -182,3 +191,4 @@ The records of the runs that decided something:
 - `Top routes 14 and 15: port net layers and leaf copies <exu_route_14.rst>`_
 - `Release 1.1 build from a clean checkout <release_1_1.rst>`_
 - `Release 1.2 build from a clean checkout <release_1_2.rst>`_
+- `Release 1.3 build from a clean checkout <release_1_3.rst>`_

@@ -49,6 +49,18 @@ exactly, and the top layout route 16, which repeats route 15.
   `signoff/pending`), so the hierarchy is not yet closed on one consistent
   set of budgets and `make release` ends with FAIL on that step. The design
   is therefore not signed off as a whole.
+- The cluster port budgets are now given per port (specification, cluster
+  port budgets), set from release 1.1's arrivals and what its clusters take.
+  The release 1.3 build (`make release` at commit 95ad8bf, record in
+  [runs/release_1_3.rst](runs/release_1_3.rst)) closes the cluster's timing
+  against them: setup +0.2 ps at SS and hold +1.1 ps at FF, where the
+  release 1.2 build had missed setup by 14.3 ps on the payload write
+  ([runs/release_1_2.rst](runs/release_1_2.rst)). Its sign-off run still
+  gives SIGNOFF FAIL, on the structure check alone: the flow's buffer on
+  `scan_in[3]` was written into the netlist driving the port. The flow is
+  fixed at commit 4f44d95, which no clean build has run yet. The top of
+  that build and the hierarchy checks on the new budgets had not finished
+  when this was written, so release 1.1 stays the reference below.
 - The top's issue index had run on M3 in release 1.0 (setup -72.8 ps). The
   first global route now derates the late net delays so that the router
   takes the port nets near zero slack to M5 and M7, and leaf clock buffers
@@ -107,16 +119,14 @@ release 1.1 recorded.
 Every miss is listed in `signoff/pending` with its figure and cause. In
 short:
 
-- The cluster port budgets. The cluster was closed against budgets that the
-  top does not meet in six groups at SS: the issue group arrives at
-  830.4 ps against 760, dispatch at 916.7 against 860, the peer result tags
-  at 668.7 against 650, the load buses at 424.7 against 300 and the load tags
-  across the die at 941.4 against 930, and the top takes the issue ready
-  outputs by 346.4 ps where the budget gives the cluster until 410. At FF
-  six groups arrive before their earliest budget. Every path across the
-  boundary meets setup and hold in flat timing, so budgets that both levels
-  meet can be set between the two, but the cluster then has to be closed
-  again against them ([budget record](runs/exu_partition_budgets.rst)).
+- The cluster port budgets. Release 1.1's cluster was closed against
+  budgets by group that its top missed in six groups. The budgets are now
+  set per port between the two levels' release 1.1 figures, and release
+  1.1's top meets each of them, but the check has not yet run on a build
+  closed against them ([budget record](runs/exu_partition_budgets.rst)).
+- The cluster's sign-off run of the release 1.3 build fails its structure
+  check on the `scan_in[3]` port buffer (row `exu_cluster:structure`); the
+  flow fix waits for a clean build.
 - Flat timing passes with little margin: +1.0 ps of setup at SS and +3.1 ps
   of hold at FF.
 - The ECO stage that adds cells to a routed database (`make eco`, three
@@ -128,8 +138,10 @@ short:
   chooses the changes does not agree with sign-off on the same database
   (on release 1.2's cluster it saw -6.3 ps where sign-off gives -14.3 ps),
   the cluster's 20 buffers moved its setup by 1.6 ps only, and the top's
-  ECO database was not timed or streamed
-  ([record](runs/eco_routed_database.rst)). Setup and hold are repaired
+  ECO database was not timed or streamed. Two causes are found: the
+  constraints were read ahead of the parasitics (fixed), and 1,000 clock
+  net names of the sign-off SPEF are missing from the routed database
+  (open) ([record](runs/eco_routed_database.rst)). Setup and hold are repaired
   before detailed routing and by Vt swaps chosen on extracted wiring after
   it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck

@@ -64,7 +64,7 @@ The top
 =======
 
 The top's flow had routed with 0 violations in a peak of 17.8 GB, and its
-flow report gave setup +169.8 ps at SS before the final stage. Its repair
-after placement took 1,992 s, against 422 s in release 1.1; the cause was
-not looked into. No sign-off run, hierarchy check or release run of the top
+flow report gave setup +169.8 ps at SS before the final stage. One of its
+``repair_design`` steps took 1,992 s, against 422 s in release 1.1; the
+cause was not looked into. No sign-off run, hierarchy check or release run of the top
 was made, so no top figure of this build stands.

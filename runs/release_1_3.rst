@@ -88,6 +88,18 @@ alone then writes ``scan_in[3]`` into the buffer and ``port_scan_in_3`` into
 the chain's first scan input. LVS, equivalence with ``scan_en`` at 0 and the
 gate-level runs pass on this netlist, since none of them drives the chain.
 
+The top
+=======
+
+The top's flow started at 00:23 UTC on the cluster's views. Its first global
+route with the late net derate took 226 s, and its repair at global route
+(``repair_design -slew_margin 30``) was still running at 01:40, past 20,000
+nets with 2,606 left. The release 1.2 build's top had spent 1,992 s in a
+``repair_design`` step, against 422 s in release 1.1; the cause was not
+looked into. The build was stopped there when the session ended, so no
+top figure, hierarchy check, release run or hand-off view of this build
+stands.
+
 The second cluster build
 ========================
 

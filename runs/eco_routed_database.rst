@@ -237,6 +237,8 @@ The same, with sign-off's mended clock gates   +0.24 ps  -         +10.87 ps
 Both corners, constraints after the SPEFs      +0.35 ps  +1.16 ps  +10.77 ps
 Both corners, constraints before the SPEFs     +9.37 ps  +6.65 ps  +1.74 ps
 Routed database, both corners, after the SPEFs -21.75 ps -11.67 ps +32.86 ps
+The same, escaped names renamed as sign-off    +0.3 ps   +1.2 ps   not timed
+Routed database, extracted in the session      +1.7 ps   +1.8 ps   not timed
 ============================================== ========= ========= ===============
 
 Two faults explain the disagreement. The constraints take the reference
@@ -244,12 +246,23 @@ register's latency (``at_mean_arrival``) when they are read, so read ahead
 of the parasitics they move every port path: by 9.1 ps on
 ``parity_error_valid[0]`` and 9.0 ps on the payload write. The timing
 session read them before the sign-off SPEFs and not again; it now reads
-them again after the SPEFs. The second fault is the database: on the
+them again after the SPEFs. The second fault was in the names: on the
 routed database (``5_2_route.odb``, which the stage copies) 1,000 clock net
-names of the SPEF are not found (``clknet_2_3__leaf_u_payload/skid_clk``),
-while every name is found on the sign-off run's copy of the final database.
-Without their parasitics, and without the 161 Vt swaps that come after
-routing, the routed database times 22 ps worse at SS. Why the names differ
-between the two databases was not found. Until it is, the stage's choice
-can be made on the sign-off run's own database and applied to the routed
-copy by instance name, which was not tried.
+names of the SPEF were not found (``clknet_2_3__leaf_u_payload/skid_clk``).
+The clock tree builder escapes the slash in the names it gives under a kept
+module (``clknet_2_3__leaf_u_payload\/skid_clk``), the routed and final
+databases both keep the escaped form (618 nets), and the sign-off run
+renames every escaped name to the plain form on its own copy before it
+extracts. Without those nets' parasitics the routed database timed 22 ps
+worse at SS. The timing session now renames the same names on its copy of
+the database before it reads the SPEFs (1,236 instances and nets on release
+1.3's cluster), and leaves out any change on a renamed cell, since the
+editing session keeps the escaped names. It then agrees with sign-off
+within 0.1 ps at both corners. An earlier reading, that the 161 Vt swaps
+after routing were missing from the routed database, was wrong: they are
+made inside the routing stage, and the masters of ``5_2_route.odb`` and
+``6_final.odb`` were compared instance by instance and found equal.
+
+With its own extraction instead of the sign-off SPEFs, the session reads
+1.5 ps more setup slack and 0.7 ps more hold slack than sign-off on the
+same database, so the sign-off SPEFs stay the better input.

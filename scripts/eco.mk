@@ -21,9 +21,8 @@ ECO_SOURCE   ?= $(BUILD_DIR)/$(ECO_BLOCK)/results/asap7/$(ECO_BLOCK)/base/5_2_ro
 ECO_THREADS  := 4
 # ECO_SPEF_SLOW and ECO_SPEF_FAST may name the sign-off run's extraction for
 # the timing session; left empty, the session extracts by itself. The
-# sign-off SPEF names every net of the sign-off run's own copy of the final
-# database, but 1,001 clock nets of it are not found in the routed database,
-# so the option is not the default.
+# session renames the tree builder's escaped names as sign-off does, so the
+# sign-off SPEF finds every net of the routed database.
 ECO_SPEF     := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)))
 
 ECO_ABS      := $(abspath $(ECO_DIR))

@@ -29,10 +29,25 @@ read_sdc $::env(BLOCK_SDC)
 # timed rightly only once the parasitics come back through a SPEF.
 set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
 set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
+set renamed   [dict create]
 if {$spef_slow ne "" && $spef_fast ne ""} {
     foreach file [list $spef_slow $spef_fast] {
         if {![file readable $file]} { utl::error FLW 956 "ECO select: no SPEF $file" }
     }
+
+    # The tree builder escapes the slash in the names it gives under a kept
+    # module (clknet_2_3__leaf_u_payload\/skid_clk), and sign-off renames
+    # them to the plain form before it extracts. Renamed the same way here,
+    # the SPEF finds every net. Changes on a renamed cell are left out
+    # below, since the editing session keeps the escaped names.
+    foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+        set name [$object getName]
+        if {[regsub -all {\\/} $name / plain]} {
+            $object rename $plain
+            dict set renamed $plain $name
+        }
+    }
+    utl::info FLW 959 "ECO select: [dict size $renamed] escaped names renamed as sign-off reads them"
     # Names are read with the SPEF's own hierarchy divider, as the sign-off
     # session reads them, since the flat database keeps '/' inside names.
     foreach {corner file} [list slow $spef_slow fast $spef_fast] {
@@ -80,6 +95,13 @@ proc pin_pattern {name} {
     return "[pattern $instance]/$pin"
 }
 
+# A cell renamed above, by its own name or by one of its pins
+proc renamed_cell {name} {
+    global renamed
+    if {[dict exists $renamed $name]} { return 1 }
+    return [expr {[regexp {^(.*)/[^/]*$} $name -> instance] && [dict exists $renamed $instance]}]
+}
+
 set block   [ord::get_db_block]
 set changes {}
 
@@ -109,6 +131,10 @@ foreach end $ends {
     lassign $end from to slack
     if {$held >= $hold_limit} break
     if {[get_ports -quiet $to] ne ""} continue
+    if {[renamed_cell $to]} {
+        utl::warn FLW 960 "ECO select: hold end $to is on a renamed cell, left out"
+        continue
+    }
     if {[get_property [get_pins [pin_pattern $to]] slack_max] < $setup_room} continue
     lappend changes [list insert_buffer -buffer_cell $hold_cell -load_pins [list [pin_pattern $to]] \
                          -buffer_name eco_hold_$held -net_name eco_hold_net_$held]
@@ -152,7 +178,7 @@ foreach entry $paths {
         set off {}
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set load_name [get_full_name $load]
-            if {$load_name in $pins} continue
+            if {$load_name in $pins || [renamed_cell $load_name]} continue
             set load_slack [get_property $load slack_max]
             if {$load_slack ne "" && $load_slack > $setup_room} {
                 lappend off [pin_pattern $load_name]
@@ -216,7 +242,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_m
             set next [stronger $master]
             # The flow's hold buffers keep their size, which hold asked for.
             set hold_cell_here [regexp {(^|/)hold[0-9]+$} $name]
-            if {$next ne "" && !$hold_cell_here && ![dict exists $resized $name] &&
+            if {$next ne "" && !$hold_cell_here && ![dict exists $resized $name] && ![renamed_cell $name] &&
                 ($best eq "" || $stage > [lindex $best 0])} {
                 set best [list $stage $name $master $next [get_property $path slack]]
             }

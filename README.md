@@ -131,19 +131,18 @@ short:
   of hold at FF.
 - The ECO stage that adds cells to a routed database (`make eco`, three
   sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
-  or `exu`) now ends clean at both levels: on release 1.1's cluster with 20
+  or `exu`) ends clean at both levels: on release 1.1's cluster with 20
   buffers (router markers 1,719, 491, 444, 4, 0; 77 min, 16.5 GB) and on
   release 1.1's top with 16 hold buffers and one size (201, 10, 5, 0; 22
-  min, 17.9 GB). It is not part of the flow yet: the timing session that
-  chooses the changes does not agree with sign-off on the same database
-  (on release 1.2's cluster it saw -6.3 ps where sign-off gives -14.3 ps),
-  the cluster's 20 buffers moved its setup by 1.6 ps only, and the top's
-  ECO database was not timed or streamed. Two causes are found: the
-  constraints were read ahead of the parasitics (fixed), and 1,000 clock
-  net names of the sign-off SPEF are missing from the routed database
-  (open) ([record](runs/eco_routed_database.rst)). Setup and hold are repaired
-  before detailed routing and by Vt swaps chosen on extracted wiring after
-  it.
+  min, 17.9 GB). It is not part of the flow. Its timing session disagreed
+  with sign-off for two causes, both now fixed: the constraints were read
+  ahead of the parasitics, and the clock tree's escaped net names, which
+  sign-off renames, hid 1,000 nets of the sign-off SPEF. On release 1.3's
+  routed cluster, with the sign-off SPEFs, the session now reads +0.3 ps of
+  setup and +1.2 ps of hold against sign-off's +0.24 and +1.13 ps
+  ([record](runs/eco_routed_database.rst)). No ECO database has yet been
+  streamed and signed off. Setup and hold are repaired before detailed
+  routing and by Vt swaps chosen on extracted wiring after it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck
   at 1 on a second `exu_cluster` that it drives at its own ports, since no
   `exu` port shows it: every load write at the top is announced a cycle

@@ -51,11 +51,11 @@ Figure                          Release 1.2 build Release 1.3 build
 Setup, func, SS                 -14.3 ps          +0.2 ps
 Setup into the macro, SS        -14.3 ps          +10.9 ps
 Setup, func, TT / FF            +54.4 / +87.4 ps  +67.5 / +101.4 ps
-Hold, func, FF                  +0.4 ps           +1.1 ps
+Hold, func, FF                  +0.4 ps                +1.1 ps
 Cells placed                    46,206            46,074
 Utilization                     50.4%             50.4%
 Power, workload, SS             14.64 mW          14.67 mW
-Static IR drop, SS              0.78%             0.78%
+Static IR drop, SS              0.78%                  0.78%
 Clock-pin slew, TT              -                 50.9 ps
 Router violations               0                 0
 =============================== ================= =================
@@ -91,14 +91,52 @@ gate-level runs pass on this netlist, since none of them drives the chain.
 The top
 =======
 
-The top's flow started at 00:23 UTC on the cluster's views. Its first global
-route with the late net derate took 226 s, and its repair at global route
-(``repair_design -slew_margin 30``) was still running at 01:40, past 20,000
-nets with 2,606 left. The release 1.2 build's top had spent 1,992 s in a
-``repair_design`` step, against 422 s in release 1.1; the cause was not
-looked into. The build was stopped there when the session ended, so no
-top figure, hierarchy check, release run or hand-off view of this build
-stands.
+The top's flow started at 00:23 UTC on the cluster's views and was still in
+its repair at global route when the session that started the build ended.
+In the next session the flow was resumed in the same clone from its clock
+tree database (``make -f flow/exu/top.mk top-final`` found every earlier
+stage up to date) on six threads, beside the next release build, and the
+top's sign-off was run on it without ``--record``.
+
+The repair at global route (``repair_design -slew_margin 30``) took 2,563 s
+for 104 buffers in 105 nets. A stack sample of the running session showed
+where the time goes: each repeater that ``repairNetWire`` makes is sized by
+``resizeToTargetSlew``, whose wire parasitics come from
+``GlobalRouter::updateDirtyRoutes``, so every buffer costs an incremental
+global route of the whole top (about 25 s) and a legalization. The 104
+buffers sit right ahead of cluster input pins (34 ``dispatch_payload``, 27
+``spine_data``, 12 ``load_data``, 7 ``spine_tag`` and a few others), whose
+views carry a max_transition of 80 ps, or 56 ps with the 30% margin. On the
+clock tree database with placement estimates, 35 of these pins were already
+above 56 ps and 97 above 45 ps. A slew repair at the end of the clock tree
+stage on the estimate would take most of them without the incremental
+routes; it has not been tried.
+
+The top's sign-off run fails on the levels check alone, because the
+cluster's own run failed its structure check::
+
+    SIGNOFF FAIL exu (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are listed below beside release 1.1's.
+
+=============================== ====================== ====================
+Figure                          Release 1.1 (route 16) Release 1.3 build
+=============================== ====================== ====================
+Setup, func, SS                 +22.4 ps               +31.1 ps
+Setup, func, TT / FF            +147.6 / +206.7 ps     +164.3 / +226.6 ps
+Hold, func, FF                  +9.9 ps                +7.9 ps
+Router violations / DRC         0 / 0                  0 / 0
+Static IR drop, SS              0.95%                  0.96%
+Port register skew, SS          52.9 ps                53.3 ps
+Workload power, SS              103.6 mW               104.1 mW
+=============================== ====================== ====================
+
+Flat timing could not be run on this build. Its cluster netlist leaves the
+buffer on ``scan_in[3]`` with an undriven input, and the check stops on 24
+loaded pins without parasitics, starting with
+``g_cluster[0].u_cluster/port_scan_in_3_buffer/Y``, as a check should. The
+boundary check, clock tree, idle power, release runs and hand-off views
+were not run on it either.
 
 The second cluster build
 ========================

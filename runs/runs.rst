@@ -83,6 +83,8 @@ route 14 (27)                exu_cluster  sign-off       -14.3      -22.9  +0.4 
 global route 15 (28)         exu_cluster  global route   -18.4      -28.3  -        0     -         -
 route 15 (28)                exu_cluster  sign-off       +0.24      0      +1.1     0     0         6,009
 global route 15b (29)        exu_cluster  global route   -15.0      -20.6  -        0     -         -
+global route 17 (top) (30)   exu          global route   +59.4      0      +44.4    0     -         -
+route 17 (top) (30)          exu          sign-off       +31.1      0      +7.9     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -159,6 +161,10 @@ global route 15b (29)        exu_cluster  global route   -15.0      -20.6  -    
      buffer). Record of release 1.3.
 (29) Run 15 with an earliest dispatch payload budget of 70 ps, beside the
      release build; stopped in its second detailed routing pass.
+(30) The release 1.3 build's top on the views of run 15, resumed from its
+     clock tree database in the same clone; global route figures from the
+     flow's report on the views. SIGNOFF FAIL on the levels check alone,
+     since run 15 fails its own. Record of release 1.3.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).

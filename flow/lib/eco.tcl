@@ -304,19 +304,23 @@ if {![design_is_routed]} {
 # Vt swaps
 # ============================================================================
 # The cells that eco_access.tcl put back on their routed masters return to
-# the SLVT masters of the flow's swaps, which keep footprint and pins.
+# the SLVT masters of the flow's swaps, which keep footprint and pins. A
+# cell that the changes resized keeps the master they gave it.
 set handle [open $::env(ECO_VT)]
 set swaps  [split [string trim [read $handle]] \n]
 close $handle
+set applied 0
 foreach swap $swaps {
     if {$swap eq ""} continue
     lassign $swap name master
     set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst in $changed} continue
     if {$inst eq "NULL" || ![$inst swapMaster [$db findMaster $master]]} {
         utl::error FLW 948 "ECO: $name cannot return to $master"
     }
+    incr applied
 }
-utl::info FLW 949 "ECO: [llength $swaps] Vt swaps applied again"
+utl::info FLW 949 "ECO: $applied Vt swaps applied again"
 
 # ============================================================================
 # Fill

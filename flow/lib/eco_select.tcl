@@ -206,6 +206,19 @@ set size_limit [setting ECO_SIZE_COUNT 20]
 set dont_use {}
 if {[info exists ::env(DONT_USE_CELLS)]} { set dont_use $::env(DONT_USE_CELLS) }
 set drives {2 3 4 5 6f 8 10 12 12f 16f 20 24}
+
+# The editing session gives a resized cell the pin access of a placed cell
+# of the same master and orientation, so a size goes only to a master that
+# the block already places in both row orientations (R0 and MX).
+set placed_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed_masters [[$inst getMaster] getName] [$inst getOrient] 1
+}
+proc in_both_rows {master} {
+    global placed_masters
+    return [expr {[dict exists $placed_masters $master R0] && [dict exists $placed_masters $master MX]}]
+}
+
 proc stronger {master} {
     global drives dont_use
     if {![regexp {^(BUF|INV)x(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive flavor]} { return "" }
@@ -214,7 +227,7 @@ proc stronger {master} {
     set found ""
     foreach next [lrange $drives [expr {$at + 1}] [expr {$at + 2}]] {
         set name ${kind}x${next}_ASAP7_75t_$flavor
-        if {[get_lib_cells -quiet */$name] eq ""} continue
+        if {[get_lib_cells -quiet */$name] eq "" || ![in_both_rows $name]} continue
         set banned 0
         foreach pattern $dont_use { if {[string match $pattern $name]} { set banned 1 } }
         if {!$banned} { set found $name }

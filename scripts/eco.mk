@@ -38,7 +38,7 @@ eco_session = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)" \
                   run RUN_SCRIPT=$(abspath flow/lib/$(2)) RUN_LOG_NAME_STEM=$(1) $(3)
 
-.PHONY: eco
+.PHONY: eco eco-final
 
 eco: $(ECO_OUT)
 
@@ -55,3 +55,24 @@ $(ECO_ACCESS) $(ECO_VT) &: $(ECO_COPY) flow/lib/eco_access.tcl | cells
 $(ECO_OUT): $(ECO_ACCESS) $(ECO_VT) $(ECO_CHANGES) flow/lib/eco.tcl | cells
 	$(call eco_session,eco_route,eco.tcl,ECO_ODB_IN=$(ECO_ACCESS) ECO_ODB_OUT=$@ \
 	    ECO_CHANGES=$(ECO_CHANGES) ECO_VT=$(ECO_VT))
+
+# ============================================================================
+# Final database and GDS
+# ============================================================================
+# The edited database goes through the flow's own fill, final report and
+# GDS merge in the stage's work folder, so the flow's results stay as they
+# are. The level's sign-off run reads ECO_RESULTS with
+# -D results=ECO_RESULTS (signoff/exu_cluster.toml).
+ECO_RESULTS  := $(ECO_ABS)/work/results/asap7/$(ECO_BLOCK)/base
+ECO_FLOW_SDC := $(dir $(ECO_SOURCE))5_route.sdc
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_OUT) | cells
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_OUT) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_FLOW_SDC) $(ECO_RESULTS)/5_route.sdc
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/$(ECO_BLOCK)/config.mk) WORK_HOME=$(ECO_ABS)/work \
+	    NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)" \
+	    do-finish do-gds

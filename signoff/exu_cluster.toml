@@ -6,10 +6,15 @@
 include = "signoff/exu_cluster.limits.toml"
 design  = "designs/exu_cluster.json"
 
+# The flow's results; an ECO's final database is signed off with
+# -D results=build/eco/exu_cluster/work/results/asap7/exu_cluster/base
+[vars]
+results = "build/flow/exu_cluster/results/asap7/exu_cluster/base"
+
 [files]
 synth = "build/flow/exu_cluster/results/asap7/exu_cluster/base/1_2_yosys.v"
-odb   = "build/flow/exu_cluster/results/asap7/exu_cluster/base/6_final.odb"
-gds   = "build/flow/exu_cluster/results/asap7/exu_cluster/base/6_final.gds"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_32x46"

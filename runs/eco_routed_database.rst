@@ -266,3 +266,29 @@ made inside the routing stage, and the masters of ``5_2_route.odb`` and
 With its own extraction instead of the sign-off SPEFs, the session reads
 1.5 ps more setup slack and 0.7 ps more hold slack than sign-off on the
 same database, so the sign-off SPEFs stay the better input.
+
+Sizes on release 1.4's cluster
+==============================
+
+On the release 1.4 build's cluster, with that build's sign-off SPEFs, the
+timing session read +1.4 ps of setup at SS and +2.7 ps of hold at FF, where
+the sign-off run gives +1.3 and +2.9 ps. It chose 16 hold buffers, 4 setup
+buffers and 20 sizes. Two forms of the editing session failed on the sizes:
+
+- The first stopped before routing, because no placed cell shared the
+  access class of a resized cell::
+
+      [ERROR FLW-0946] ECO: no placed cell shares the access class of u_payload/place10009 (BUFx8_ASAP7_75t_L R0 ...)
+
+  The block had no ``BUFx8_ASAP7_75t_L`` in a row of that orientation. Sizes
+  now go only to masters that the block places in both row orientations.
+- The second, with that rule, aborted in the router's guide processing
+  (``drt::io::GuideProcessor::coverPins``, an out-of-range index into the
+  pin access of a cell). Nine of its 20 sizes were on cells that the flow's
+  Vt swaps had moved to SLVT after routing; the access session puts such
+  cells back on the masters they were routed with, and the editing session
+  applies the swaps again after routing, which would have undone those
+  sizes. A resized cell now keeps the master that the changes gave it. The
+  cause of the abort itself was not found.
+
+The stage was then run with the buffers alone (``ECO_SIZE_COUNT=0``).

@@ -8,18 +8,18 @@ exu,bench_ops_per_cycle,6
 exu,bench_remote_chain_cycles_per_op,2
 exu,bench_workload_end_ns,1596.88
 exu,bench_workload_start_ns,96.875
-exu,cell_area_um2,2777.23
+exu,cell_area_um2,2813.93
 exu,core_area_um2,107483
 exu,die_area_um2,109024
 exu,excepted_endpoints,0
 exu,exceptions,2
-exu,hold_slack_ns,0.009947
+exu,hold_slack_ns,0.006696
 exu,period_ns,1.25
-exu,power_mw,103.637
-exu,setup_slack_ns,0.022366
+exu,power_mw,104.216
+exu,setup_slack_ns,0.005428
 exu,synth_cells,7650
 exu,timed_endpoints,17498
-exu,wire_length_um,652045
+exu,wire_length_um,652507
 exu_cluster,bench_idle_end_ns,1079.38
 exu_cluster,bench_idle_start_ns,79.375
 exu_cluster,bench_issue_to_result_cycles,5
@@ -29,15 +29,15 @@ exu_cluster,bench_ops_per_cycle,6
 exu_cluster,bench_remote_chain_cycles_per_op,2
 exu_cluster,bench_workload_end_ns,1596.88
 exu_cluster,bench_workload_start_ns,96.875
-exu_cluster,cell_area_um2,5828.22
+exu_cluster,cell_area_um2,5844.38
 exu_cluster,core_area_um2,11925.3
 exu_cluster,die_area_um2,12431.5
 exu_cluster,excepted_endpoints,0
 exu_cluster,exceptions,1
-exu_cluster,hold_slack_ns,0.013471
+exu_cluster,hold_slack_ns,0.002859
 exu_cluster,period_ns,1.25
-exu_cluster,power_mw,14.6015
-exu_cluster,setup_slack_ns,0.011992
+exu_cluster,power_mw,14.6607
+exu_cluster,setup_slack_ns,0.001313
 exu_cluster,synth_cells,40562
 exu_cluster,timed_endpoints,19204
-exu_cluster,wire_length_um,386540
+exu_cluster,wire_length_um,391120

@@ -97,7 +97,7 @@ set_output_delay {*}$outside -max 625 [get_ports {scan_out}]
 # spine buses ahead of its clock and pads the short write-through itself,
 # rather than the top padding the net that also feeds the bypass into the ALU.
 set_input_delay  {*}$outside -min [expr {50 - 40}] [get_ports {issue_valid}]
-set_input_delay  {*}$outside -min [expr {35 - 15}] [get_ports {issue_index}]
+set_input_delay  {*}$outside -min [expr {50 - 30}] [get_ports {issue_index}]
 set_input_delay  {*}$outside -min [expr {75 - 45}] [get_ports {dispatch_valid}]
 set_input_delay  {*}$outside -min [expr {70 - 40}] [get_ports {dispatch_index}]
 set_input_delay  {*}$outside -min [expr {65 - 25}] [get_ports {dispatch_payload}]

@@ -938,13 +938,22 @@ Release 1.1 did not show where the difference comes from; a likely part is
 the top's clock path below the point that the launch and the cluster's
 register share, which the cluster alone cannot see.
 
+The earliest ``issue_index`` budget was first 35 ps with a 15 ps allowance,
+measured where the port's earliest path ended at a register. In the release
+1.4 build the cluster met it with hold buffers ahead of the payload macro's
+read address, and there the hierarchy takes the port 27.6 ps later than the
+cluster alone (44.7 ps at FF against 20 ps less the cluster's 2.9 ps of hold
+slack), so the allowance is 30 ps. The top delivered the port at 70.6 ps,
+and the budget is set at 50 ps between the two. The cluster's own earliest
+delay stays at 20 ps.
+
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | Cluster port                     | Kind   | Latest (ps)   | Earliest (ps)  | Release 1.1, SS: arrival /     |
 |                                  |        | + allowance   | - allowance    | taken; FF: arrival / taken     |
 +==================================+========+===============+================+================================+
 | ``issue_valid``                  | input  | 860           | 50 - 40        | 830.4 / 900.2; 86.9 / 26.7     |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
-| ``issue_index``                  | input  | 790           | 35 - 15        | 763.2 / 787.1; 59.9 / 8.1      |
+| ``issue_index``                  | input  | 790           | 50 - 30        | 763.2 / 787.1; 59.9 / 8.1      |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``dispatch_valid``               | input  | 850           | 75 - 45        | 810.9 / 926.9; 110.8 / 52.0    |
 +----------------------------------+--------+---------------+----------------+--------------------------------+

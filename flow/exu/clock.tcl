@@ -245,6 +245,13 @@ if {![info exists ::held_cluster_clocks]} {
     estimate_parasitics -placement
 
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # The repair at global route pays an incremental global route of the
+    # whole top, about 25 s, for each buffer it adds, and added 104 and 116
+    # there in the last two builds, nearly all just ahead of cluster inputs.
+    # On this database 97 of those pins estimate above 45 ps, so slew is
+    # repaired here to 45 ps (44% under the views' 80 ps) on the estimate.
+    repair_design -slew_margin 44 -verbose
     repair_timing_helper -setup
     repair_timing_helper -hold
     detailed_placement

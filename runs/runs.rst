@@ -85,6 +85,9 @@ route 15 (28)                exu_cluster  sign-off       +0.24      0      +1.1 
 global route 15b (29)        exu_cluster  global route   -15.0      -20.6  -        0     -         -
 global route 17 (top) (30)   exu          global route   +59.4      0      +44.4    0     -         -
 route 17 (top) (30)          exu          sign-off       +31.1      0      +7.9     0     0         -
+route 16 (31)                exu_cluster  sign-off       +1.3       0      +2.9     0     0         6,009
+global route 18 (top) (32)   exu          global route   +41.7      0      +40.2    0     -         -
+route 18 (top) (32)          exu          sign-off       +5.4       0      +6.7     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -165,6 +168,12 @@ route 17 (top) (30)          exu          sign-off       +31.1      0      +7.9 
      clock tree database in the same clone; global route figures from the
      flow's report on the views. SIGNOFF FAIL on the levels check alone,
      since run 15 fails its own. Record of release 1.3.
+(31) Cluster run 16, the release 1.4 build at commit 673e089, on the same
+     budgets as run 15; its clock tree database equals run 15's, and the
+     scan port buffer is written into its port. 89 Vt swaps; SIGNOFF PASS
+     in the run at 5afdf98. Record of release 1.4.
+(32) The release 1.4 build's top on the views of run 16; 116 buffers at
+     global route in 2,283 s. SIGNOFF PASS. Record of release 1.4.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -198,3 +207,4 @@ The records of the runs that decided something:
 - `Release 1.1 build from a clean checkout <release_1_1.rst>`_
 - `Release 1.2 build from a clean checkout <release_1_2.rst>`_
 - `Release 1.3 build from a clean checkout <release_1_3.rst>`_
+- `Release 1.4 build from a clean checkout <release_1_4.rst>`_

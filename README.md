@@ -11,7 +11,7 @@ The block is built on ASAP7 at 800 MHz with the yield-approved cell list.
 
 ![exu routed](doc/images/exu_6_final.png)
 
-The picture shows the routed top of release 1.1 (route 16), drawn by `make
+The picture shows the routed top of the release 1.4 build (route 18), drawn by `make
 picture`: the six clusters (green) in two columns, with the east column
 mirrored, and the spine between them holding the register block (cyan), the
 three copies of the spine registers (red), one beside each cluster row, and
@@ -28,107 +28,92 @@ red for the run's worst, in
 
 ## Status
 
-Both levels give SIGNOFF PASS in the sign-off runs of release 1.1, commit
-e9e5604, built by `make release` in a fresh clone whose `build/` started
-empty (record in [runs/release_1_1.rst](runs/release_1_1.rst)). The
-cluster's stages were built in that clone at commit 0d1df66, whose cluster
-inputs are the same as e9e5604's, and `make release` at e9e5604 found them up
-to date. The cluster layout is cluster run 13, which repeats runs 11 and 12
-exactly, and the top layout route 16, which repeats route 15.
+Both levels give SIGNOFF PASS in the sign-off runs of the release 1.4
+build, `make release` at commit 673e089 in a fresh clone whose `build/`
+started empty, with the sign-off steps run at commit 5afdf98, which changes
+only `signoff/pending`, a script outside the flow and run records (record in
+[runs/release_1_4.rst](runs/release_1_4.rst)). The cluster layout is
+cluster run 16 and the top layout route 18.
 
-- `exu_cluster` gives SIGNOFF PASS in its recorded run and in its release
-  run, which counts 30 of 30 mutants by the design's own bench alone.
-- `exu` gives SIGNOFF PASS in its recorded run: setup +22.4 ps at SS, hold
-  +9.9 ps at FF, clock-pin slew 27.4 ps at TT, router, DRC and LVS clean.
-  Its release run, with the release bars, gives SIGNOFF PASS as well.
+- `exu_cluster` gives SIGNOFF PASS: setup +1.3 ps at SS and hold +2.9 ps
+  at FF against the per-port budgets, router, DRC and LVS clean.
+- `exu` gives SIGNOFF PASS: setup +5.4 ps at SS, hold +6.7 ps at FF,
+  router, DRC and LVS clean.
 - Flat timing through the linked hierarchy passes in both modes at SS and
-  FF, with +1.0 ps of setup at SS and +3.1 ps of hold at FF.
-- Every project check of the release passes but one: the cluster port
-  budgets, which the cluster was closed against, are not all met at the top
-  (`make boundary-budgets` fails, row `partition_budgets` in
-  `signoff/pending`), so the hierarchy is not yet closed on one consistent
-  set of budgets and `make release` ends with FAIL on that step. The design
-  is therefore not signed off as a whole.
-- The cluster port budgets are now given per port (specification, cluster
-  port budgets), set from release 1.1's arrivals and what its clusters take.
-  The release 1.3 build (`make release` at commit 95ad8bf, record in
-  [runs/release_1_3.rst](runs/release_1_3.rst)) closes the cluster's timing
-  against them: setup +0.2 ps at SS and hold +1.1 ps at FF, where the
-  release 1.2 build had missed setup by 14.3 ps on the payload write
-  ([runs/release_1_2.rst](runs/release_1_2.rst)). Its sign-off run still
-  gives SIGNOFF FAIL, on the structure check alone: the flow's buffer on
-  `scan_in[3]` was written into the netlist driving the port. The flow is
-  fixed at commit 4f44d95, which no clean build has run yet. The top of
-  that build and the hierarchy checks on the new budgets had not finished
-  when this was written, so release 1.1 stays the reference below.
-- The top's issue index had run on M3 in release 1.0 (setup -72.8 ps). The
-  first global route now derates the late net delays so that the router
-  takes the port nets near zero slack to M5 and M7, and leaf clock buffers
-  with a distant register group get a copy of the leaf
-  ([record of routes 14 and 15](runs/exu_route_14.rst)).
+  FF, and so do the clock tree check, the reset and scan shift simulations,
+  the cell list and the cluster's floorplan check.
+- The boundary check (`make boundary-budgets`) passes at SS and fails at FF
+  on `issue_index` alone. The top delivers the port at 70.6 ps, within its
+  35 ps earliest budget, but the linked clusters take it no earlier than
+  44.7 ps. The cluster meets hold alone with its 20 ps constraint, and the
+  hierarchy takes this path 27.6 ps later than the cluster alone. The
+  budget is now 50 ps with a 30 ps allowance, which leaves the cluster's
+  constraint at 20 ps (commit 6914e85); no build has run the check on it
+  yet, so row `partition_budgets` stays in `signoff/pending`.
+- The idle power run, both release runs and the hand-off views of that
+  build had not finished when the machine's session ended, so `make release`
+  gave no overall verdict. The design is therefore not yet signed off as a
+  whole from one run.
 - RTL freeze is declared at commit df512c3. Two RTL changes followed it,
   each with its record: 58f7e8e (the parity check from the operand register)
   and a4ea0f2 (the spine registers in three copies, one per cluster row).
 
 The targets against the measured figures are listed below. Unless a row
-says otherwise, the figures come from release 1.1 at commit e9e5604 and its
-sign-off runs.
+says otherwise, the figures come from the release 1.4 build's sign-off runs
+(cluster run 16 and route 18) and its hierarchy checks; rows that name
+release 1.1 were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Operations per cycle, workload | at least 6.0 | 6.0 | bench `workload`, release sign-off runs |
+| Operations per cycle, workload | at least 6.0 | 6.0 | bench `workload`, sign-off runs |
 | Load writes per cycle, workload | at least 2.0 | 2.0 | bench `workload` |
 | Local chain, cycles per operation | at most 1.0 | 1.0 | bench `chains` |
 | Remote chain, cycles per operation | at most 2.0 | 2.0 | bench `chains` |
 | Issue to result, cycles | at most 5 | 5 | bench `chains` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels, also in the cluster's release run, which counts its own bench alone | release sign-off runs |
-| Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | release sign-off runs |
-| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 45,905 (routed) | cluster run 13 |
-| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 20,963 (routed) | route 16 |
-| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +12.0 / +80.2 / +113.4 ps | cluster run 13 |
-| Hold WNS, exu_cluster, FF | 0 | +13.5 ps | cluster run 13 |
-| Setup WNS / TNS, exu, func, SS | 0 | +22.4 ps / 0 | route 16 |
-| Setup WNS, exu, func, TT / FF | 0 | +147.6 / +206.7 ps | route 16 |
-| Hold WNS, exu, FF | 0 | +9.9 ps | route 16 |
-| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.8 ps, exu +4,272.4 ps | release sign-off runs |
-| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster run 13 |
-| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 16 |
-| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.0 ps mean / 14.8 ps | cluster run 13 |
-| Port register skew, exu, SS | 62.5 ps | 52.9 ps | route 16 |
-| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.5 ps / 27.4 ps | release sign-off runs |
-| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 449.7 to 532.9 ps / 83.2 ps over 24,019 registers | `make clock-tree`, release 1.1 |
-| Flat timing across the hierarchy, func, SS / FF | 0 | setup +1.0 ps, hold +32.9 ps / setup +175.0 ps, hold +3.1 ps | `make flat-timing`, release 1.1 |
-| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,263.8 / +4,516.5 ps, hold +42.4 / +14.9 ps | `make flat-timing`, release 1.1 |
-| Cluster port budgets through the hierarchy | every group within its budget | six groups outside their budget at SS (issue, dispatch, issue ready, peer results, load data, load tags across the die) and six at FF | `make boundary-budgets`, release 1.1 |
-| SLVT share per level | at most 32% | cluster 4.3%, top 16.5%, no cell outside the list | `make check-cells` on the final netlists |
-| Idle power / workload power | at most 15% | 12.3% (8.40 against 68.24 mW, standard cells) | `make idle-power`, release 1.1 |
-| Utilization, partition | 46% | 50.2% routed | `make floorplan-check`, cluster run 13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off runs |
+| Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | sign-off runs |
+| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 46,074 (placed) | cluster run 16 |
+| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 21,243 (placed) | route 18 |
+| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +1.3 / +65.9 / +99.9 ps | cluster run 16 |
+| Hold WNS, exu_cluster, FF | 0 | +2.9 ps | cluster run 16 |
+| Setup WNS / TNS, exu, func, SS | 0 | +5.4 ps / 0 | route 18 |
+| Setup WNS, exu, func, TT / FF | 0 | +142.2 / +233.9 ps | route 18 |
+| Hold WNS, exu, FF | 0 | +6.7 ps | route 18 |
+| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.7 ps, through the hierarchy +4,255.3 ps | cluster run 16, `make flat-timing` |
+| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster run 16 |
+| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 18 |
+| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.2 ps mean / 15.0 ps | cluster run 16 |
+| Port register skew, exu, SS | 62.5 ps | 42.3 ps | route 18 |
+| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.9 ps / 26.1 ps | sign-off runs |
+| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 453.1 to 528.1 ps / 75.1 ps over 24,019 registers | `make clock-tree` |
+| Flat timing across the hierarchy, func, SS / FF | 0 | setup +6.3 ps, hold +27.2 ps / setup +212.6 ps, hold +6.7 ps | `make flat-timing` |
+| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,255.3 / +4,469.6 ps, hold +32.3 / +6.3 ps | `make flat-timing` |
+| Cluster port budgets through the hierarchy | every group within its budget | SS: 31 groups within; FF: `issue_index` taken at 44.7 ps against its 35 ps budget, every arrival within its budget | `make boundary-budgets` |
+| SLVT share per level | at most 32% | cluster 4.4%, top 15.8%, no cell outside the list | `make check-cells` on the final netlists |
+| Idle power / workload power | at most 15% | 12.3% (8.40 against 68.24 mW, standard cells), release 1.1 | `make idle-power`, release 1.1 |
+| Utilization, partition | 46% | 50.4% placed | cluster run 16 |
 | Channels between stacked clusters | at most 12 um | 9.936 and 10.128 um in each column | the top's floorplan stage (FLW-0912) |
-| Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.95% | release sign-off runs |
-| Die outline, cluster / top | at most 12,432 / 110,000 um2 | 78.84 x 157.68 um (12,431 um2) / 220.05 x 495.45 um (109,024 um2) | release sign-off runs |
-| Workload power, exu at SS | none | 103.6 mW, each cluster counted at 14.6 mW | release sign-off runs |
+| Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.96% | sign-off runs |
+| Die outline, cluster / top | at most 12,432 / 110,000 um2 | 78.84 x 157.68 um (12,431 um2) / 220.05 x 495.45 um (109,024 um2) | sign-off runs |
+| Workload power, exu at SS | none | 104.2 mW, each cluster counted at 14.7 mW | sign-off runs |
 
 ENTRIES stays at 48, the bottom of the allowed range, and about 39,600 cells
 is the corrected planned size of the cluster (see the synthesis record).
 The bench runs, mutants and coverage are run by `signoff` in CI on every
 landing. `runs/signoff.csv` holds the figures that the sign-off runs of
-release 1.1 recorded.
+the release 1.4 build recorded.
 
 ## What is open
 
 Every miss is listed in `signoff/pending` with its figure and cause. In
 short:
 
-- The cluster port budgets. Release 1.1's cluster was closed against
-  budgets by group that its top missed in six groups. The budgets are now
-  set per port between the two levels' release 1.1 figures, and release
-  1.1's top meets each of them, but the check has not yet run on a build
-  closed against them ([budget record](runs/exu_partition_budgets.rst)).
-- The cluster's sign-off run of the release 1.3 build fails its structure
-  check on the `scan_in[3]` port buffer (row `exu_cluster:structure`); the
-  flow fix waits for a clean build.
-- Flat timing passes with little margin: +1.0 ps of setup at SS and +3.1 ps
-  of hold at FF.
+- The cluster port budgets at FF (`issue_index`, above); the corrected
+  budget has not yet run through a build ([budget record](runs/exu_partition_budgets.rst)).
+- `make release` has not yet finished in one run: the release 1.4 build
+  stopped before its idle power run, release runs and hand-off views.
+- Setup at SS passes with little margin at both levels: +1.3 ps in the
+  cluster and +5.4 ps at the top.
 - The ECO stage that adds cells to a routed database (`make eco`, three
   sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
   or `exu`) ends clean at both levels: on release 1.1's cluster with 20

@@ -429,3 +429,48 @@ passes two hold buffers, so the gain came from the 10 ps of latest budget
 and from placement, not from the earliest budget. The top built on this
 cluster, and the boundary check against the per-port budgets, had not
 finished when this record was written.
+
+The boundary check on the release 1.4 build
+===========================================
+
+The release 1.4 build (``make release`` at commit 673e089, record in
+`Release 1.4 build from a clean checkout <release_1_4.rst>`_) is the first
+in which a top built on a cluster closed against the per-port budgets
+reached the boundary check. At SS every group lies within its budget. At
+FF every group's earliest arrival does, and one group fails on what the
+linked clusters take.
+
+=============== ====== ====== ======= ====== ========================
+Group           Corner Budget Arrival Taken  Verdict
+=============== ====== ====== ======= ====== ========================
+every group     SS     -      -       -      31 groups within
+``issue_index`` FF     35     70.6    44.7   MISS, taken above budget
+=============== ====== ====== ======= ====== ========================
+
+The cluster's tightest hold path runs from ``issue_index`` through its hold
+buffers into the payload macro's read address, which the cluster alone
+meets by +2.9 ps at FF with its constraint of 20 ps (35 ps less the 15 ps
+allowance). Alone it therefore takes the port at 17.1 ps, and in the
+hierarchy at 44.7 ps, 27.6 ps later. The 15 ps allowance had been measured
+on release 1.1, where the port's earliest path ended at a register and the
+hierarchy took it 13 ps later than the cluster alone. The cause of the
+larger difference on the macro path was not analysed further, since the
+build's databases were lost with their machine; a likely part is the top's
+clock path into the cluster, derated late for the macro and early for the
+reference register, which the cluster alone does not see.
+
+Commit 6914e85 sets the allowance to 30 ps, the measured difference rounded
+up, and the earliest budget to 50 ps, between the top's 70.6 ps and the
+44.7 ps that the clusters take, so that the cluster's constraint stays at
+20 ps and its build is unchanged. On the release 1.4 figures the check
+would pass at FF with 20.6 ps left to the top and 5.3 ps to the cluster;
+it has not been run on a build with the new budget.
+
+=============== ======================== ==========================
+``issue_index`` Before (35 - 15)         After (50 - 30)
+=============== ======================== ==========================
+Budget, FF      35 ps                    50 ps
+Cluster's delay 20 ps                    20 ps
+Arrival / taken 70.6 / 44.7 ps, MISS     70.6 / 44.7 ps on release
+                                         1.4's figures, not run
+=============== ======================== ==========================

@@ -939,9 +939,8 @@ the top's clock path below the point that the launch and the cluster's
 register share, which the cluster alone cannot see.
 
 The earliest ``issue_index`` budget was first 35 ps with a 15 ps allowance,
-measured where the port's earliest path ended at a register. In the release
-1.4 build the cluster met it with hold buffers ahead of the payload macro's
-read address, and there the hierarchy takes the port 27.6 ps later than the
+set from release 1.1's figures. In the release 1.4 build the cluster met it
+with hold buffers ahead of the payload macro's read address, and there the hierarchy takes the port 27.6 ps later than the
 cluster alone (44.7 ps at FF against 20 ps less the cluster's 2.9 ps of hold
 slack), so the allowance is 30 ps. The top delivered the port at 70.6 ps,
 and the budget is set at 50 ps between the two. The cluster's own earliest

@@ -451,9 +451,9 @@ The cluster's tightest hold path runs from ``issue_index`` through its hold
 buffers into the payload macro's read address, which the cluster alone
 meets by +2.9 ps at FF with its constraint of 20 ps (35 ps less the 15 ps
 allowance). Alone it therefore takes the port at 17.1 ps, and in the
-hierarchy at 44.7 ps, 27.6 ps later. The 15 ps allowance had been measured
-on release 1.1, where the port's earliest path ended at a register and the
-hierarchy took it 13 ps later than the cluster alone. The cause of the
+hierarchy at 44.7 ps, 27.6 ps later. The 15 ps allowance had been set from
+release 1.1's figures, where the linked clusters took the port at 8.1 ps,
+with the release 1.1 cluster's own constraint. The cause of the
 larger difference on the macro path was not analysed further, since the
 build's databases were lost with their machine; a likely part is the top's
 clock path into the cluster, derated late for the macro and early for the

@@ -462,15 +462,56 @@ reference register, which the cluster alone does not see.
 Commit 6914e85 sets the allowance to 30 ps, the measured difference rounded
 up, and the earliest budget to 50 ps, between the top's 70.6 ps and the
 44.7 ps that the clusters take, so that the cluster's constraint stays at
-20 ps and its build is unchanged. On the release 1.4 figures the check
-would pass at FF with 20.6 ps left to the top and 5.3 ps to the cluster;
-it has not been run on a build with the new budget.
+20 ps and its build is unchanged. In release 1.5 (commit 6914e85, record
+in `Release 1.5 build from a clean checkout <release_1_5.rst>`_) the
+cluster repeats release 1.4's, the top delivers the port at 72.8 ps, and
+the clusters take it at 44.7 ps, so the check passes at FF with 22.8 ps
+left to the top and 5.3 ps to the cluster, and every group passes at FF::
+
+    issue_index            input      50.0      72.8      44.7      35.3  ok    g_cluster[3].u_cluster/hold10481/A
+    PASS boundary budgets FF: 31 groups within their budgets, report build/hierarchy/flat/boundary_FF.txt
 
 =============== ======================== ==========================
-``issue_index`` Before (35 - 15)         After (50 - 30)
+``issue_index`` Release 1.4 (35 - 15)    Release 1.5 (50 - 30)
 =============== ======================== ==========================
 Budget, FF      35 ps                    50 ps
 Cluster's delay 20 ps                    20 ps
-Arrival / taken 70.6 / 44.7 ps, MISS     70.6 / 44.7 ps on release
-                                         1.4's figures, not run
+Arrival / taken 70.6 / 44.7 ps, MISS     72.8 / 44.7 ps, within
+Groups within   30 of 31 at FF           31 of 31 at FF
 =============== ======================== ==========================
+
+The check at SS
+===============
+
+After the release 1.5 run the check's SS half was found to have timed hold
+since commit 38d5e9c: the pattern that reads the budgets stored each delay
+line's ``-min`` or ``-max`` in the variable that holds the corner's side,
+and the last line read is a ``-min`` line (record of release 1.5). The SS
+verdicts of the release 1.3, 1.4 and 1.5 builds therefore judged hold at
+SS. With the fix, on release 1.5's databases, 8 of 31 groups fall outside
+their budgets at SS.
+
+==================== ====== ====== ======= ====== ======
+Group                Kind   Budget Arrival Taken  Slack
+==================== ====== ====== ======= ====== ======
+``issue_index``      input  790    805.9   812.0  +10.0
+``dispatch_index``   input  880    915.2   927.8  +12.6
+``dispatch_payload`` input  925    956.4   976.7  +20.3
+``load_data``        input  300    304.5   318.0  +36.7
+``load_next_tag``    input  955    955.8   978.1  +22.3
+``issue_ready``      output 400    261.4   366.2  +105.5
+``issue_hold``       output 285    168.0   284.3  +123.4
+``wakeup_valid``     output 330    224.2   318.6  +102.9
+==================== ====== ====== ======= ====== ======
+
+Against release 1.1, on which the budgets were set, the top now delivers
+``issue_index`` 42.7 ps later (805.9 against 763.2 ps) and
+``dispatch_payload`` 39.7 ps later (956.4 against 916.7 ps). The cluster
+was closed against the budgets, but the top is closed against the
+cluster's views, which carry what the cluster takes, so the top's repair
+leaves the scheduler buses on chains of ``BUFx2`` and ``BUFx3`` LVT
+repeaters once they meet the views. Flat timing passes on every one of
+these paths, by 10.0 ps at the least. For the budgets to hold, the top must
+be timed against them at the cluster pins, either with views written from
+the budgets for the top's repair, or with the budget differences as
+setup margins on those pins; neither has been built yet.

@@ -119,12 +119,15 @@ Flat timing, scan_shift, SS / FF    setup +4,255.3 / +4,469.6 ps, hold +32.3
                                     / +6.3 ps, PASS
 Clock tree through the hierarchy    insertion 453.1 to 528.1 ps, skew 75.1 ps
                                     over 24,019 registers, PASS
-Boundary budgets, SS                31 groups within their budgets, PASS
+Boundary budgets, SS                PASS, but on hold at SS (note below)
 Boundary budgets, FF                FAIL on ``issue_index`` alone
 Reset and scan shift simulations    PASS (151 s and 802 s)
 =================================== =========================================
 
-At FF every group's earliest arrival lies within its budget. The check
+The SS half of the boundary check timed hold at SS in this build, for a
+fault of the script found in release 1.5 (record of release 1.5), so its
+SS verdict says nothing about setup. At FF every group's earliest arrival
+lies within its budget. The check
 fails because the cluster takes ``issue_index`` no earlier than 44.7 ps in
 the hierarchy against an earliest budget of 35 ps; the top delivers it at
 70.6 ps, so flat hold passes there with 42.8 ps to spare. The worst pin is

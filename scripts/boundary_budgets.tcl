@@ -54,11 +54,11 @@ set latest {}
 foreach line [split $text "\n"] {
     if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
     if {[regexp {^\s*set_output_delay\s+\S+\s+-min\s+0\s+\[all_outputs\]\s*$} $line]} continue
-    if {![regexp $pattern $line -> kind side delay names]} {
+    if {![regexp $pattern $line -> kind limit delay names]} {
         fail "unparsed delay line in $cluster_sdc: $line"
     }
-    set budget [budget_of $delay $side]
-    if {$side eq "min"} {
+    set budget [budget_of $delay $limit]
+    if {$limit eq "min"} {
         if {$kind ne "input"} { fail "output -min other than 0 on all outputs: $line" }
         dict set earliest $names $budget
     } else {

@@ -27,32 +27,29 @@ Every figure names the run that produced it. The runs are listed below.
 =================== ==========================================================
 Run                 Content
 =================== ==========================================================
-release 1.1         ``make release`` at commit e9e5604 in a clean checkout,
-                    which made every run below. The cluster's stages were
-                    built in the same checkout at commit 0d1df66, which
-                    differs from e9e5604 in none of the cluster's flow
-                    inputs, and ``make release`` found them up to date
-cluster run 13      layout of ``exu_cluster`` and its sign-off run with
-                    ``--record``, SIGNOFF PASS. It repeats cluster runs 11
-                    and 12 exactly
-route 16            layout of ``exu`` on the views of cluster run 13 and its
-                    sign-off run with ``--record``, SIGNOFF PASS. It repeats
-                    route 15
+release 1.5         ``make release`` at commit 6914e85 in a clean checkout,
+                    which made every run below in one run
+cluster run 17      layout of ``exu_cluster`` and its sign-off run with
+                    ``--record``, SIGNOFF PASS
+route 19            layout of ``exu`` on the views of cluster run 17 and its
+                    sign-off run with ``--record``, SIGNOFF PASS
 release runs        ``signoff run --release`` on the databases of cluster
-                    run 13 and route 16, SIGNOFF PASS at both levels
+                    run 17 and route 19, SIGNOFF PASS at both levels
 hierarchy checks    ``make reset-check``, ``make scan-check``, ``make
                     flat-timing``, ``make boundary-budgets``, ``make
                     clock-tree`` and ``make idle-power`` on the final
-                    netlists and parasitics of cluster run 13 and route 16
+                    netlists and parasitics of cluster run 17 and route 19
 hand-off            ``make handoff-built`` on the final databases of cluster
-                    run 13 and route 16
+                    run 17 and route 19
 =================== ==========================================================
 
 Both levels are signed off by the sign-off command, as every sign-off run
-above, recorded and release alike, ends SIGNOFF PASS. The release's summary
-still reports FAIL, because one of its hierarchy checks, ``make
-boundary-budgets``, fails. Section `Open Items and Estimates`_ lists this
-and the other open items.
+above, recorded and release alike, ends SIGNOFF PASS, and every step of the
+release passed. The boundary check was found after the release to have
+timed hold at SS. Run again with the fix on the same databases, it fails at
+SS on 8 of the 31 port groups, which still meet setup through the
+hierarchy. Section `Open Items and Estimates`_ lists this and the other
+open items.
 
 
 Clocks
@@ -77,8 +74,9 @@ reorder buffer that face the block must therefore be clocked at the block's
 insertion delay. A neighbour clocked earlier loses the difference at the
 block's outputs, and one clocked later loses it at the block's inputs.
 
-The insertion at each corner is given below as the arrival at the register
-nearest the mean, which is the reference the budgets count from at sign-off.
+The insertion at each corner is given below as the mean arrival at the
+block's registers of each clock. The budgets count from the register
+nearest that mean at sign-off.
 The sign-off run drives the clock ports from a ``BUFx2_ASAP7_75t_R`` with
 4 fF of load. The hand-off models are written from an ideal edge at the
 clock pin, so their own figures are lower by that driver and the slower
@@ -89,16 +87,16 @@ gives the figure for its own driver.
 ======== ================== ================== ==================================
 Corner   ``clk`` (ps)       ``axi_clk`` (ps)   Run
 ======== ================== ================== ==================================
-SS       480.0              516.8              route 16, BUFx2 at the port
-TT       361.5              373.7              route 16, BUFx2 at the port
-FF       296.7              292.3              route 16, BUFx2 at the port
-SS       427.0              430.5              hand-off, ideal edge, mean
-TT       328.6              324.0              hand-off, ideal edge, mean
-FF       274.3              261.3              hand-off, ideal edge, mean
+SS       485.7              479.2              route 19, BUFx2 at the port
+TT       366.0              348.9              route 19, BUFx2 at the port
+FF       300.5              274.0              route 19, BUFx2 at the port
+SS       428.8              412.5              hand-off, ideal edge
+TT       330.9              308.9              hand-off, ideal edge
+FF       276.9              248.3              hand-off, ideal edge
 ======== ================== ================== ==================================
 
 Through the hierarchy at SS, ``clk`` reaches the block's 24,019 registers
-between 449.7 and 532.9 ps with a mean of 499.6 ps and 83.2 ps of skew
+between 452.0 and 526.6 ps with a mean of 493.5 ps and 74.6 ps of skew
 (``make clock-tree``, hierarchy checks). The groups are listed below. The
 planned limits are 595 ps of insertion and 100 ps of skew. The same figures
 were not measured at TT or FF.
@@ -106,20 +104,19 @@ were not measured at TT or FF.
 ============================ ========= ========= ========= ========= =========
 Sinks                        Count     Min (ps)  Max (ps)  Mean (ps) Skew (ps)
 ============================ ========= ========= ========= ========= =========
-top registers                1,855     449.7     532.9     480.0     83.2
-``g_cluster[0]``             3,694     497.1     521.7     506.9     24.6
-``g_cluster[1]``             3,694     492.5     517.2     502.3     24.6
-``g_cluster[2]``             3,694     484.4     509.1     494.2     24.6
-``g_cluster[3]``             3,694     497.1     521.7     506.9     24.6
-``g_cluster[4]``             3,694     492.9     517.5     502.7     24.6
-``g_cluster[5]``             3,694     484.9     509.5     494.7     24.6
-all registers                24,019    449.7     532.9     499.6     83.2
-payload macro clock pins     12        512.7     525.3     519.7     12.7
+top registers                1,855     452.0     526.6     485.7     74.6
+``g_cluster[0]``             3,694     481.7     507.7     492.7     26.0
+``g_cluster[1]``             3,694     493.5     519.5     504.5     26.0
+``g_cluster[2]``             3,694     473.9     499.9     484.9     26.0
+``g_cluster[3]``             3,694     481.7     507.7     492.7     26.0
+``g_cluster[4]``             3,694     493.9     519.9     504.9     26.0
+``g_cluster[5]``             3,694     473.9     499.9     484.9     26.0
+all registers                24,019    452.0     526.6     493.5     74.6
+payload macro clock pins     12        503.6     523.6     512.8     20.0
 ============================ ========= ========= ========= ========= =========
 
-The earliest top registers are the spine copies of ``g_cluster[4]`` in row 0
-and of ``g_cluster[3]`` in row 1 (449.7 ps), and the latest is
-``spine_valid[1]`` of row 0 (532.9 ps).
+The earliest top registers are the spine copies of ``g_cluster[5]`` in row 0
+(452.0 ps), and the latest is ``spine_valid[1]`` of row 0 (526.6 ps).
 
 
 Port Timing
@@ -130,33 +127,33 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the ``func`` mode of route 16. Where a group has two figures,
-the first is for its inputs and the second for its outputs. An input's slack
-is read at the endpoints whose worst path starts at that input. Every hold
-budget is 0 ps.
+each group in the ``func`` mode of route 19, read on its sign-off database
+and extraction. Where a group has two figures, the first is for the worst
+path from its inputs and the second for the worst path to its outputs.
+Every hold budget is 0 ps.
 
 ================== ====== =========== ============= ============== ==============
 Interface          Edge   Clock       Budget (ps)   Setup, SS (ps) Hold, FF (ps)
 ================== ====== =========== ============= ============== ==============
-Scheduler, issue   north  ``clk``     input 500     +22.4          +11.0
+Scheduler, issue   north  ``clk``     input 500     +6.7           +13.1
 and dispatch
-Scheduler, ready,  north  ``clk``     output 560    +63.1          +123.9
+Scheduler, ready,  north  ``clk``     output 560    +94.0          +115.5
 hold and wakeup
-Reorder buffer,    north  ``clk``     output 560    +319.3         +29.3
+Reorder buffer,    north  ``clk``     output 560    +359.2         +39.6
 results
-Load-store unit,   south  ``clk``     input 625     +24.3          +14.6
+Load-store unit,   south  ``clk``     input 625     +23.8          +24.1
 load return
-Core reset and     north, ``clk``,    input 625,    +85.0 / +47.0  +14.8 / +115.3
+Core reset and     north, ``clk``,    input 625,    +37.5 / +60.0  +32.6 / +102.8
 scan               south  ``axi_clk`` output 625
                           (chain 26)
-AXI4-Lite          west   ``axi_clk`` input 1250,   +827.7 /       +9.9 / +60.1
-                                      output 1250   +907.9
+AXI4-Lite          west   ``axi_clk`` input 1250,   +821.0 /       +7.9 / +64.7
+                                      output 1250   +895.1
 ================== ====== =========== ============= ============== ==============
 
-Route 16 meets setup and hold at SS, TT and FF in both modes. Its worst
-setup path runs from ``dispatch_payload[261]`` into ``g_cluster[5]``
-(+22.4 ps at SS), and its worst hold path from ``s_axi_wdata[8]`` into the
-AXI4-Lite write data register (+9.9 ps at FF).
+Route 19 meets setup and hold at SS, TT and FF in both modes. Its worst
+setup path runs from ``issue_index[11]`` into ``g_cluster[2]`` (+6.7 ps at
+SS), and its worst hold path from ``s_axi_araddr[2]`` into the AXI4-Lite
+read index register (+7.9 ps at FF).
 
 In ``scan_shift`` both clocks run at 10 ns, ``scan_en`` is held at 1 and
 every port has a budget of 5000 ps.
@@ -232,9 +229,9 @@ cluster c                                            ``scan_in[4c+3]``
 
 Each chain ends on ``scan_out`` of the same index. All scan ports and
 ``scan_en`` are on the south edge. ``scan_en`` has a 625 ps budget and is
-held at 0 in ``func``. In ``scan_shift`` setup is met by 4,272.4 ps at SS
-(route 16). Inside the block the scan group of the clusters (``scan_en`` and
-``scan_in``) is reached at 977.0 ps at SS, on ``scan_in[14]``, against the
+held at 0 in ``func``. In ``scan_shift`` setup is met by 4,256.7 ps at SS
+(route 19). Inside the block the scan group of the clusters (``scan_en`` and
+``scan_in``) is reached at 986.2 ps at SS, on ``scan_in[15]``, against the
 clusters' 625 ps budget (``make boundary-budgets``, hierarchy checks), which
 is allowed only because ``func`` holds ``scan_en`` at 0.
 
@@ -265,7 +262,7 @@ M1, M2   0.018          0.54         cell rails
 Bumps and IR drop
 -----------------
 
-The IR run of route 16 feeds the grid at the planned bump sites: pads of
+The IR run of route 19 feeds the grid at the planned bump sites: pads of
 16 um in columns 25 um apart, alternately ``VDD`` and ``VSS``, in rows 50 um
 apart. Each pad lands on the M9 strap of its own net and is fed at three
 points 6 um apart along it. The pad centres are below, in the block's own
@@ -279,27 +276,27 @@ Net      Columns, x (um)              Rows, y (um)
 ======== ============================ ===========================================
 
 The 2.5% static drop allowed at SS is shared between the levels. Both
-measured drops are within their shares, and together they take 1.73%.
+measured drops are within their shares, and together they take 1.74%.
 
 ============= ======== ======================= ================================
 Level         Share    Measured, SS            Run
 ============= ======== ======================= ================================
-exu_cluster   1.0%     0.78% (4.90 mV)         cluster run 13
+exu_cluster   1.0%     0.78% (4.90 mV)         cluster run 17
                        ``VDD``, 0.72% (4.55
                        mV) ``VSS``
-exu           1.5%     0.95% (6.01 mV)         route 16
+exu           1.5%     0.96% (6.04 mV)         route 19
                        ``VDD``, worst in
                        ``g_cluster[2]``, and
-                       0.91% (5.72 mV)
+                       0.91% (5.75 mV)
                        ``VSS``, worst in
                        ``g_cluster[3]``
 ============= ======== ======================= ================================
 
-The drop holds only for bumps on these sites. Route 16 draws 103.64 mW at SS
-on the workload, 87.61 mW of it in the six clusters, each taken at the
-14.60 mW of cluster run 13. Through the hierarchy at SS, the standard cells
-draw 8.40 mW while the block is idle and 68.24 mW on the workload, a ratio
-of 12.3% against the limit of 15%, and the payload macros 26.60 mW in both
+The drop holds only for bumps on these sites. Route 19 draws 104.5 mW at SS
+on the workload, each of the six clusters taken at the 14.66 mW of cluster
+run 17. Through the hierarchy at SS, the standard cells draw 8.46 mW while
+the block is idle and 69.13 mW on the workload, a ratio of 12.2% against
+the limit of 15%, and the payload macros 26.60 mW in both
 (``make idle-power``, hierarchy checks).
 
 
@@ -385,45 +382,39 @@ Read-back
 ---------
 
 Each view is read back by a tool other than the one that wrote it. In the
-hand-off of release 1.1, KLayout found both layouts and both abstracts
+hand-off of release 1.5, KLayout found both layouts and both abstracts
 at the size and pin count of their databases (909 and 1,161 pins) and
-confirmed that ``exu.gds`` holds the cluster's 192 cells with the geometry of
-``exu_cluster.gds``. sta linked the three netlists (45,906, 20,969 and
-296,399 leaf cells), found every loaded net annotated in all six parasitic
+confirmed that ``exu.gds`` holds the cluster's 190 cells with the geometry of
+``exu_cluster.gds``. sta linked the three netlists (46,075, 22,039 and
+298,483 leaf cells), found every loaded net annotated in all six parasitic
 files, and read all four constraint files without a warning.
 
 The models were timed by sta at SS in a wrapper that places the block alone,
 with the level's ``func`` constraints, and compared with the worst setup
-slack on a port path of the level's sign-off run. Both levels were timed
-with the constraints of their own sign-off runs. The results are listed
-below.
+slack on a port path of the level's sign-off run. The results of release
+1.5 are listed below.
 
-=============== ============ ============ =========== =========================
-Model           Model (ps)   Sign-off     Difference  Worst model path
-                             (ps)
-=============== ============ ============ =========== =========================
-exu_cluster, SS +4.8         +12.0        -7.2        ``parity_error_valid[1]``
-exu, SS         +47.2        +22.4        +24.8       ``scan_out[17]``
-=============== ============ ============ =========== =========================
+=============== ============ ============ =========== ============
+Model           Model (ps)   Sign-off     Difference  Inputs with
+                             (ps)                     setup arcs
+=============== ============ ============ =========== ============
+exu_cluster, SS -5.3         +1.3         -6.6        721
+exu, SS         +51.4        +6.7         +44.7       567
+=============== ============ ============ =========== ============
 
 The top's model reads high at its inputs for two reasons.
 ``write_timing_model`` keeps no derate in a setup value, so an input path
 loses the 5% derate on the block's own part of it, and the model is written
 from ideal edges, where sign-off drives every port, the clocks too, from a
-``BUFx2_ASAP7_75t_R``. The top's ten worst ports at sign-off are all inputs,
-and on them the model reads 42.0 to 54.3 ps above sign-off, more than 50 ps
-on four of them (``load_offset[1]`` the most). The model's worst slack
-therefore falls on an output, ``scan_out[17]``, which reads 1.4 ps below the
-sign-off slack of that port (48.6 ps). The cluster's model is the flow's
-view, which carries the derated setup values. On the cluster's ten worst
-ports it reads from 3.8 ps below to 6.8 ps above sign-off at the inputs, and
-7.2 to 7.3 ps below at the outputs. The check compares the worst slacks
-alone and allows 50 ps, so it passes on the top although single inputs
-differ by more. The chip should therefore time the block flat. A margin at
-the block's inputs would have to exceed 54.3 ps, and the inputs beyond the
-ten listed were not compared. A change of the budgets without a new sign-off
-run fails the check. Hold was not compared, and the TT and FF models were
-not timed against sign-off.
+``BUFx2_ASAP7_75t_R``. On release 1.1's top the ten worst ports at sign-off
+were all inputs, and the model read 42.0 to 54.3 ps above sign-off on them.
+That port-by-port comparison was not repeated on release 1.5. The cluster's
+model is the flow's view, which carries the derated setup values. The check
+compares the worst slacks alone and allows 50 ps, so it passes on the top
+although single inputs can differ by more. The chip should therefore time
+the block flat. A change of the budgets without a new sign-off run fails
+the check. Hold was not compared, and the TT and FF models were not timed
+against sign-off.
 
 The models are abstract views. The top's model holds the clusters through
 their own models, and no model covers ``scan_shift``.
@@ -432,47 +423,42 @@ their own models, and no model covers ``scan_shift``.
 Open Items and Estimates
 ========================
 
-The items below are open in the sign-off runs of release 1.1 and in the
-project's own checks. Each is listed with its figure and run.
+The items below are open in release 1.5 and in the project's own checks.
+Each is listed with its figure and run.
 
 ======================== ================================================ ==================
 Item                     Figure                                           Run
 ======================== ================================================ ==================
-Partition budgets        ``make boundary-budgets`` fails on six of the    hierarchy checks
-                         17 groups at each corner. At SS the top's
-                         latest arrivals exceed the cluster's budgets on
-                         ``issue_valid`` (830.4 ps against 760),
-                         ``dispatch_valid`` (916.7 against 860),
-                         ``peer_result_valid`` (668.7 against 650),
-                         ``load_data`` (424.7 against 300) and
-                         ``load_next_valid`` (941.4 against 930), and
-                         the top takes ``issue_ready`` at 346.4 ps
-                         against 410. At FF ``rst_n`` arrives at 87.0 ps
-                         against 100, ``load_valid`` at 44.7 against 50
-                         and ``load_data`` at 32.6 against 35, and on
-                         ``spine_valid``, ``spine_data`` and
-                         ``cluster_enable`` the clusters take a later
-                         earliest arrival than budgeted (-23.9, -32.3
-                         and 35.5 ps against -45, -45 and 35).
-ECO stage                no stage adds cells to a routed database yet:    cluster run 13,
-                         ``make eco`` has not ended clean. After detailed route 16
-                         routing, timing is repaired only by Vt swaps
-                         chosen on extracted wiring, 147 in the cluster
-                         and 4 in the top.
+Partition budgets        ``make boundary-budgets`` passes at FF and fails hierarchy checks,
+                         at SS on 8 of the 31 groups. The top delivers    run again after
+                         ``dispatch_index`` at 915.2 ps against 880,      the release
+                         ``dispatch_payload`` at 956.4 against 925,
+                         ``issue_index`` at 805.9 against 790,
+                         ``load_data`` at 304.5 against 300 and
+                         ``load_next_tag`` at 955.8 against 955, and
+                         takes ``issue_ready``, ``wakeup_valid`` and
+                         ``issue_hold`` at 366.2, 318.6 and 284.3 ps
+                         against 400, 330 and 285.
+ECO stage                ``make eco`` adds buffers to a copy of a routed  release 1.1,
+                         database and ended clean at both levels on       record of the ECO
+                         release 1.1, but is not part of the flow, and
+                         no ECO database has been signed off. After
+                         detailed routing, timing is repaired only by
+                         Vt swaps chosen on extracted wiring, 89 in the
+                         cluster and none in the top.
 Merged GDS               the standard cells used by both levels hold      hand-off
-                         each shape twice in ``exu.gds``, 20,666 shapes
+                         each shape twice in ``exu.gds``, 20,368 shapes
                          in all, as the merge added the cluster's copies
                          of those cells to the kit's. The DRC deck passed
-                         on this GDS in route 16, on 230 of its 1,150
-                         windows.
+                         on this GDS in route 19.
 ======================== ================================================ ==================
 
-Every group of the partition budgets keeps a positive margin through the
+Every path across a cluster boundary meets setup and hold through the
 hierarchy, and flat timing of the linked hierarchy passes in both modes at
-SS and FF, with +1.0 ps of setup at SS and +3.1 ps of hold at FF in ``func``
-(``make flat-timing``, hierarchy checks). The budgets are therefore missed
-against the figures the cluster was closed on, and no path across a cluster
-boundary fails.
+SS and FF, with +10.0 ps of setup at SS and +7.9 ps of hold at FF in
+``func`` (``make flat-timing``, hierarchy checks). The budgets are
+therefore missed against the figures the cluster was closed on, and no
+path across a cluster boundary fails.
 
 The following views and figures rest on estimates.
 
@@ -485,5 +471,5 @@ The following views and figures rest on estimates.
   extraction model and are not corner extractions.
 - The models and abstracts are the abstract views described in section
   `Read-back`_, with the input margin stated there.
-- The clusters' power in the top's IR run is that of cluster run 13, not of
+- The clusters' power in the top's IR run is that of cluster run 17, not of
   each placement's own activity.

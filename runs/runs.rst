@@ -88,6 +88,9 @@ route 17 (top) (30)          exu          sign-off       +31.1      0      +7.9 
 route 16 (31)                exu_cluster  sign-off       +1.3       0      +2.9     0     0         6,009
 global route 18 (top) (32)   exu          global route   +41.7      0      +40.2    0     -         -
 route 18 (top) (32)          exu          sign-off       +5.4       0      +6.7     0     0         -
+route 17 (33)                exu_cluster  sign-off       +1.3       0      +2.9     0     0         6,009
+global route 19 (top) (34)   exu          global route   +43.7      0      +40.0    0     -         -
+route 19 (top) (34)          exu          sign-off       +6.7       0      +7.9     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -174,6 +177,12 @@ route 18 (top) (32)          exu          sign-off       +5.4       0      +6.7 
      in the run at 5afdf98. Record of release 1.4.
 (32) The release 1.4 build's top on the views of run 16; 116 buffers at
      global route in 2,283 s. SIGNOFF PASS. Record of release 1.4.
+(33) Cluster run 17, release 1.5 at commit 6914e85, on twelve threads; its
+     router passes, Vt swaps and sign-off figures repeat run 16. SIGNOFF
+     PASS in the recorded and the release run. Record of release 1.5.
+(34) Route 19, release 1.5, with the slew repair in the clock tree stage;
+     32 buffers at global route in 982 s. SIGNOFF PASS in the recorded and
+     the release run. Record of release 1.5.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -208,3 +217,4 @@ The records of the runs that decided something:
 - `Release 1.2 build from a clean checkout <release_1_2.rst>`_
 - `Release 1.3 build from a clean checkout <release_1_3.rst>`_
 - `Release 1.4 build from a clean checkout <release_1_4.rst>`_
+- `Release 1.5 build from a clean checkout <release_1_5.rst>`_

@@ -11,7 +11,7 @@ The block is built on ASAP7 at 800 MHz with the yield-approved cell list.
 
 ![exu routed](doc/images/exu_6_final.png)
 
-The picture shows the routed top of the release 1.4 build (route 18), drawn by `make
+The picture shows the routed top of release 1.5 (route 19), drawn by `make
 picture`: the six clusters (green) in two columns, with the east column
 mirrored, and the spine between them holding the register block (cyan), the
 three copies of the spine registers (red), one beside each cluster row, and
@@ -28,40 +28,43 @@ red for the run's worst, in
 
 ## Status
 
-Both levels give SIGNOFF PASS in the sign-off runs of the release 1.4
-build, `make release` at commit 673e089 in a fresh clone whose `build/`
-started empty, with the sign-off steps run at commit 5afdf98, which changes
-only `signoff/pending`, a script outside the flow and run records (record in
-[runs/release_1_4.rst](runs/release_1_4.rst)). The cluster layout is
-cluster run 16 and the top layout route 18.
+Both levels are signed off, and the hierarchy is not yet closed on its
+cluster port budgets. Release 1.5, commit 6914e85, was built by `make
+release` in a fresh clone whose `build/` started empty, and every step
+passed in one run of 12,166 s: SIGNOFF PASS at `exu_cluster` and at `exu`,
+in the runs that recorded `runs/signoff.csv` and in the release runs, and
+every project script (record in [runs/release_1_5.rst](runs/release_1_5.rst)).
+The cluster layout is cluster run 17 and the top layout route 19. After the
+run, the boundary check's SS half was found to have timed hold instead of
+setup since commit 38d5e9c. Run again with the fix on the same databases,
+it fails at SS on 8 of 31 groups, so row `partition_budgets` stays in
+`signoff/pending` and the design is not signed off as a whole.
 
-- `exu_cluster` gives SIGNOFF PASS: setup +1.3 ps at SS and hold +2.9 ps
-  at FF against the per-port budgets, router, DRC and LVS clean.
-- `exu` gives SIGNOFF PASS: setup +5.4 ps at SS, hold +6.7 ps at FF,
-  router, DRC and LVS clean.
+- `exu_cluster`: setup +1.3 ps at SS and hold +2.9 ps at FF against the
+  per-port budgets, router, DRC and LVS clean.
+- `exu`: setup +6.7 ps at SS and hold +7.9 ps at FF, router, DRC and LVS
+  clean.
 - Flat timing through the linked hierarchy passes in both modes at SS and
-  FF, and so do the clock tree check, the reset and scan shift simulations,
-  the cell list and the cluster's floorplan check.
-- The boundary check (`make boundary-budgets`) passes at SS and fails at FF
-  on `issue_index` alone. The top delivers the port at 70.6 ps, within its
-  35 ps earliest budget, but the linked clusters take it no earlier than
-  44.7 ps. The cluster meets hold alone with its 20 ps constraint, and the
-  hierarchy takes this path 27.6 ps later than the cluster alone. The
-  budget is now 50 ps with a 30 ps allowance, which leaves the cluster's
-  constraint at 20 ps (commit 6914e85); no build has run the check on it
-  yet, so row `partition_budgets` stays in `signoff/pending`.
-- The idle power run, both release runs and the hand-off views of that
-  build had not finished when the machine's session ended, so `make release`
-  gave no overall verdict. The design is therefore not yet signed off as a
-  whole from one run.
+  FF, with +10.0 ps of setup at SS and +7.9 ps of hold at FF.
+- The boundary check passes at FF on all 31 groups. At SS the top delivers
+  five input groups later than their budgets (`dispatch_index` at 915.2 ps
+  against 880, `dispatch_payload` 956.4 against 925, `issue_index` 805.9
+  against 790, `load_data` 304.5 against 300, `load_next_tag` 955.8 against
+  955) and takes three cluster outputs earlier than theirs (`issue_ready`
+  at 366.2 ps against 400, `wakeup_valid` 318.6 against 330, `issue_hold`
+  284.3 against 285). Every one of these paths still meets setup through
+  the hierarchy, by 10.0 ps or more, because the top closes against what
+  the cluster's views take rather than against the budgets.
+- The clock tree check, idle power, the reset and scan shift simulations,
+  the cell list, the cluster's floorplan check and the hand-off views with
+  their read-back all pass.
 - RTL freeze is declared at commit df512c3. Two RTL changes followed it,
   each with its record: 58f7e8e (the parity check from the operand register)
   and a4ea0f2 (the spine registers in three copies, one per cluster row).
 
-The targets against the measured figures are listed below. Unless a row
-says otherwise, the figures come from the release 1.4 build's sign-off runs
-(cluster run 16 and route 18) and its hierarchy checks; rows that name
-release 1.1 were not measured again.
+The targets against the measured figures are listed below. Every figure
+comes from release 1.5 at commit 6914e85: its sign-off runs (cluster run 17
+and route 19), its hierarchy checks and its hand-off step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,50 +73,50 @@ release 1.1 were not measured again.
 | Local chain, cycles per operation | at most 1.0 | 1.0 | bench `chains` |
 | Remote chain, cycles per operation | at most 2.0 | 2.0 | bench `chains` |
 | Issue to result, cycles | at most 5 | 5 | bench `chains` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off and release runs |
 | Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | sign-off runs |
-| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 46,074 (placed) | cluster run 16 |
-| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 21,243 (placed) | route 18 |
-| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +1.3 / +65.9 / +99.9 ps | cluster run 16 |
-| Hold WNS, exu_cluster, FF | 0 | +2.9 ps | cluster run 16 |
-| Setup WNS / TNS, exu, func, SS | 0 | +5.4 ps / 0 | route 18 |
-| Setup WNS, exu, func, TT / FF | 0 | +142.2 / +233.9 ps | route 18 |
-| Hold WNS, exu, FF | 0 | +6.7 ps | route 18 |
-| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.7 ps, through the hierarchy +4,255.3 ps | cluster run 16, `make flat-timing` |
-| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster run 16 |
-| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 18 |
-| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.2 ps mean / 15.0 ps | cluster run 16 |
-| Port register skew, exu, SS | 62.5 ps | 42.3 ps | route 18 |
-| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.9 ps / 26.1 ps | sign-off runs |
-| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 453.1 to 528.1 ps / 75.1 ps over 24,019 registers | `make clock-tree` |
-| Flat timing across the hierarchy, func, SS / FF | 0 | setup +6.3 ps, hold +27.2 ps / setup +212.6 ps, hold +6.7 ps | `make flat-timing` |
-| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,255.3 / +4,469.6 ps, hold +32.3 / +6.3 ps | `make flat-timing` |
-| Cluster port budgets through the hierarchy | every group within its budget | SS: 31 groups within; FF: `issue_index` taken at 44.7 ps against its 35 ps budget, every arrival within its budget | `make boundary-budgets` |
-| SLVT share per level | at most 32% | cluster 4.4%, top 15.8%, no cell outside the list | `make check-cells` on the final netlists |
-| Idle power / workload power | at most 15% | 12.3% (8.40 against 68.24 mW, standard cells), release 1.1 | `make idle-power`, release 1.1 |
-| Utilization, partition | 46% | 50.4% placed | cluster run 16 |
+| Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 46,074 (placed), 36,097 of them neither buffers nor ties | cluster run 17 |
+| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 22,033 (placed), 7,315 of them neither buffers nor ties | route 19 |
+| Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +1.3 / +65.9 / +99.9 ps | cluster run 17 |
+| Hold WNS, exu_cluster, FF | 0 | +2.9 ps | cluster run 17 |
+| Setup WNS / TNS, exu, func, SS | 0 | +6.7 ps / 0 | route 19 |
+| Setup WNS, exu, func, TT / FF | 0 | +125.2 / +146.0 ps | route 19 |
+| Hold WNS, exu, FF | 0 | +7.9 ps | route 19 |
+| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.7 ps, exu +4,256.7 ps | sign-off runs |
+| Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster run 17 |
+| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 19 |
+| Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.2 ps mean / 15.0 ps | cluster run 17 |
+| Port register skew, exu, SS | 62.5 ps | 40.9 ps | route 19 |
+| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.9 ps / 24.9 ps | sign-off runs |
+| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 452.0 to 526.6 ps / 74.6 ps over 24,019 registers | `make clock-tree` |
+| Flat timing across the hierarchy, func, SS / FF | 0 | setup +10.0 ps, hold +20.3 ps / setup +169.9 ps, hold +7.9 ps | `make flat-timing` |
+| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,260.9 / +4,498.4 ps, hold +33.8 / +7.2 ps | `make flat-timing` |
+| Cluster port budgets through the hierarchy | every group within its budget | FF: 31 of 31 groups; SS: 23 of 31, with the script as fixed after the run | `make boundary-budgets` |
+| SLVT share per level | at most 32% | cluster 4.4%, top 16.7%, no cell outside the list | `make check-cells` on the final netlists |
+| Idle power / workload power | at most 15% | 12.2% (8.46 against 69.13 mW, standard cells) | `make idle-power` |
+| Utilization, partition | 46% | 50.4% placed | `make floorplan-check`, cluster run 17 |
 | Channels between stacked clusters | at most 12 um | 9.936 and 10.128 um in each column | the top's floorplan stage (FLW-0912) |
 | Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.96% | sign-off runs |
 | Die outline, cluster / top | at most 12,432 / 110,000 um2 | 78.84 x 157.68 um (12,431 um2) / 220.05 x 495.45 um (109,024 um2) | sign-off runs |
-| Workload power, exu at SS | none | 104.2 mW, each cluster counted at 14.7 mW | sign-off runs |
+| Workload power, exu at SS | none | 104.5 mW, each cluster counted at 14.7 mW | sign-off runs |
 
 ENTRIES stays at 48, the bottom of the allowed range, and about 39,600 cells
 is the corrected planned size of the cluster (see the synthesis record).
 The bench runs, mutants and coverage are run by `signoff` in CI on every
 landing. `runs/signoff.csv` holds the figures that the sign-off runs of
-the release 1.4 build recorded.
+release 1.5 recorded.
 
 ## What is open
 
 Every miss is listed in `signoff/pending` with its figure and cause. In
 short:
 
-- The cluster port budgets at FF (`issue_index`, above); the corrected
-  budget has not yet run through a build ([budget record](runs/exu_partition_budgets.rst)).
-- `make release` has not yet finished in one run: the release 1.4 build
-  stopped before its idle power run, release runs and hand-off views.
+- The cluster port budgets at SS (above, and the
+  [budget record](runs/exu_partition_budgets.rst)).
 - Setup at SS passes with little margin at both levels: +1.3 ps in the
-  cluster and +5.4 ps at the top.
+  cluster and +6.7 ps at the top.
+- The top's slew repair at global route still costs about 30 s of
+  incremental global routing per buffer (32 buffers, 982 s in release 1.5).
 - The ECO stage that adds cells to a routed database (`make eco`, three
   sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
   or `exu`) ends clean at both levels: on release 1.1's cluster with 20

@@ -53,8 +53,9 @@ it fails at SS on 8 of 31 groups, so row `partition_budgets` stays in
   955) and takes three cluster outputs earlier than theirs (`issue_ready`
   at 366.2 ps against 400, `wakeup_valid` 318.6 against 330, `issue_hold`
   284.3 against 285). Every one of these paths still meets setup through
-  the hierarchy, by 10.0 ps or more, because the top closes against what
-  the cluster's views take rather than against the budgets.
+  the hierarchy, by 10.0 ps or more. They miss their budgets because the
+  top is closed against what the cluster's views take, not against the
+  budgets.
 - The clock tree check, idle power, the reset and scan shift simulations,
   the cell list, the cluster's floorplan check and the hand-off views with
   their read-back all pass.

@@ -160,8 +160,8 @@ It places `exu_cluster` through global placement with its gate checks and the
 floorplan check, runs `signoff` on both levels for the lock, design, bench,
 mutants and coverage, runs the top-level bench's reset cases on the RTL and
 on two patched copies that it must catch (`make reset-cases`), synthesizes
-the top and runs `signoff --early` on each level. It took 486 s on commit
-115b2a9 with an empty `HOME`, at low priority beside a flow run. Other targets:
+the top and runs `signoff --early` on each level. It took 556 s on commit
+e1e65da with an empty `HOME`. Other targets:
 
 | Command | Does |
 |---|---|

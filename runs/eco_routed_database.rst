@@ -292,3 +292,46 @@ buffers and 20 sizes. Two forms of the editing session failed on the sizes:
   cause of the abort itself was not found.
 
 The stage was then run with the buffers alone (``ECO_SIZE_COUNT=0``).
+
+Buffers on release 1.5's cluster, signed off
+============================================
+
+The stage ran with the buffers alone (``ECO_SIZE_COUNT=0``) on a copy of
+cluster run 17's routed database, with release 1.5's sign-off SPEFs, and
+then ``make eco-final`` streamed the edited database through the flow's
+fill, final report and GDS merge. The timing session read +1.4 ps of setup
+at SS and +2.7 ps of hold at FF (sign-off: +1.3 and +2.9 ps) and chose 16
+hold and 4 setup buffers. Its first editing session was stopped by the
+kernel for lack of memory (17.2 GB resident) while the release's hierarchy
+checks ran beside it. Run again on an idle machine, the router's passes
+gave 2,997, 631, 536, 2, 2 and 0 violations in about 70 minutes::
+
+    [INFO FLW-0949] ECO: 89 Vt swaps applied again
+    [INFO FLW-0952] ECO: routed with 0 violations
+
+The final database was signed off with the cluster's configuration and
+``-D results=`` naming the stage's results folder, in a folder of its own,
+without ``--record``. Every check passed but slack::
+
+    fail setup/func/SS -0.011674 ns (at least 0), issue_index[1] to u_payload/p_dest[5]$_SDFFE_PN0N_/D; 1 of 11306 endpoints miss, by 0.01167 ns in all
+    SIGNOFF FAIL exu_cluster (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== ============== ==============
+Figure                          Cluster run 17 After the ECO
+=============================== ============== ==============
+Setup, func, SS                 +1.3 ps        -11.7 ps
+Output setup, func, SS          +1.3 ps        +2.7 ps
+Hold, func, FF                  +2.9 ps        +10.5 ps
+Cells placed                    46,074         46,094
+Router violations / DRC / LVS   0 / 0 / passed 0 / 0 / passed
+Static IR drop, SS              0.78%          0.78%
+=============================== ============== ==============
+
+The hold buffers lifted the worst hold slack from +2.9 to +10.5 ps, but
+the first of them, on ``issue_index`` ahead of the payload macro's read
+address, also delays the port's path into the destination-tag copy
+``p_dest``, which now misses setup by 11.7 ps. The timing session checks
+the setup room of the paths through the pin that it pads, not of the other
+loads behind the same buffer; that check is the next change. The ECO
+database is therefore not signed off, and the release stays on the flow's
+own database.

@@ -91,6 +91,7 @@ route 18 (top) (32)          exu          sign-off       +5.4       0      +6.7 
 route 17 (33)                exu_cluster  sign-off       +1.3       0      +2.9     0     0         6,009
 global route 19 (top) (34)   exu          global route   +43.7      0      +40.0    0     -         -
 route 19 (top) (34)          exu          sign-off       +6.7       0      +7.9     0     0         -
+ECO on run 17 (35)           exu_cluster  sign-off       -11.7      -11.7  +10.5    0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -183,6 +184,9 @@ route 19 (top) (34)          exu          sign-off       +6.7       0      +7.9 
 (34) Route 19, release 1.5, with the slew repair in the clock tree stage;
      32 buffers at global route in 982 s. SIGNOFF PASS in the recorded and
      the release run. Record of release 1.5.
+(35) ``make eco eco-final`` with 16 hold and 4 setup buffers on run 17's
+     routed database; signed off in a folder of its own without
+     ``--record``. Record of the ECO forms.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).

@@ -129,9 +129,13 @@ short:
   sign-off renames, hid 1,000 nets of the sign-off SPEF. On release 1.3's
   routed cluster, with the sign-off SPEFs, the session now reads +0.3 ps of
   setup and +1.2 ps of hold against sign-off's +0.24 and +1.13 ps
-  ([record](runs/eco_routed_database.rst)). No ECO database has yet been
-  streamed and signed off. Setup and hold are repaired before detailed
-  routing and by Vt swaps chosen on extracted wiring after it.
+  ([record](runs/eco_routed_database.rst)). On release 1.5's cluster the
+  stage added 16 hold and 4 setup buffers, routed clean and was streamed by
+  `make eco-final`. Its sign-off run raises hold at FF from +2.9 to +10.5 ps
+  but fails setup at SS by 11.7 ps on one endpoint, behind a hold buffer on
+  `issue_index`, so no ECO database is signed off yet. Setup and hold are
+  repaired before detailed routing and by Vt swaps chosen on extracted
+  wiring after it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck
   at 1 on a second `exu_cluster` that it drives at its own ports, since no
   `exu` port shows it: every load write at the top is announced a cycle

@@ -93,7 +93,7 @@ VIEW_SPEF    := $(abspath $(BUILD_DIR)/exu_cluster/results/asap7/exu_cluster/bas
 VIEW_ORFS     = $(MAKE) --no-print-directory BLOCK=exu_cluster orfs-run RUN_SCRIPT=$(abspath flow/exu_cluster/abstract.tcl)
 
 views: $(VIEW_DIR)/exu_cluster.lef $(VIEW_DIR)/exu_cluster_slow.lib $(VIEW_DIR)/exu_cluster_fast.lib \
-       $(VIEW_DIR)/exu_cluster_typical.lib
+       $(VIEW_DIR)/exu_cluster_typical.lib $(VIEW_DIR)/exu_cluster_budget.lib
 
 $(VIEW_SDC): constraints/exu_cluster.func.sdc
 	mkdir -p $(VIEW_DIR)

@@ -31,16 +31,20 @@ export FLOW_LIB_DIR       = $(REPO_DIR)/flow/lib
 # ============================================================================
 # The six clusters are one hardened partition: a black box in synthesis, and
 # a macro with its abstract LEF and one Liberty view per corner after that.
+# The flow times the slow corner on the budget view, in which every port
+# sits at its cluster port budget, so that the top closes against the
+# budgets. Sign-off and the clock insertion read the slow view.
 export CLUSTER_MACRO      = exu_cluster
 export ABSTRACT_DIR      ?= $(REPO_DIR)/build/flow/abstract
 export CLUSTER_LEF        = $(ABSTRACT_DIR)/$(CLUSTER_MACRO).lef
 export CLUSTER_LIB_SLOW   = $(ABSTRACT_DIR)/$(CLUSTER_MACRO)_slow.lib
 export CLUSTER_LIB_FAST   = $(ABSTRACT_DIR)/$(CLUSTER_MACRO)_fast.lib
+export CLUSTER_LIB_BUDGET = $(ABSTRACT_DIR)/$(CLUSTER_MACRO)_budget.lib
 export SYNTH_BLACKBOXES   = $(CLUSTER_MACRO)
 
 ifneq ($(wildcard $(CLUSTER_LEF)),)
 export ADDITIONAL_LEFS    = $(CLUSTER_LEF)
-export ADDITIONAL_LIBS    = $(CLUSTER_LIB_SLOW)
+export ADDITIONAL_LIBS    = $(CLUSTER_LIB_BUDGET)
 endif
 
 # ============================================================================
@@ -50,7 +54,7 @@ endif
 export ASAP7_USE_VT       = LVT RVT SLVT
 export CORNER             = WC
 export CORNERS            = slow fast
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(wildcard $(CLUSTER_LIB_SLOW))
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(wildcard $(CLUSTER_LIB_BUDGET))
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(wildcard $(CLUSTER_LIB_FAST))
 
 # ============================================================================

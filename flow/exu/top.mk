@@ -17,7 +17,7 @@ TOP_BUILD      := $(BUILD_DIR)/exu
 TOP_RESULTS    := $(TOP_BUILD)/results/asap7/exu/base
 TOP_REPORTS    := $(TOP_BUILD)/reports/asap7/exu/base
 
-ABSTRACT_CORNERS := slow fast typical
+ABSTRACT_CORNERS := slow fast typical budget
 ABSTRACT_SDC     := $(ABSTRACT_DIR)/exu_cluster.abstract.sdc
 ABSTRACT_VIEWS   := $(ABSTRACT_DIR)/exu_cluster.lef \
                     $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/exu_cluster_$(corner).lib)

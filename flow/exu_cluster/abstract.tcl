@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Runs through ORFS's 'make run' with the cluster's configuration, one view a
-# session: ABSTRACT_VIEW is lef, slow, fast or typical. ABSTRACT_ODB names the
+# session: ABSTRACT_VIEW is lef, slow, fast, typical or budget (the slow
+# corner at the port budgets, which the top's flow closes against). ABSTRACT_ODB names the
 # cluster database, ABSTRACT_SPEF the flow's parasitics once routed (the
 # view extracts its own), and ABSTRACT_OUT the view to write.
 
@@ -41,7 +42,8 @@ proc write_view {lines} {
     close $handle
 }
 
-set key [string toupper $view]_LIB_FILES
+set corner [expr {$view eq "budget" ? "slow" : $view}]
+set key [string toupper $corner]_LIB_FILES
 if {![info exists ::env($key)]} {
     error "abstract: no $key for view $view"
 }
@@ -111,6 +113,7 @@ if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> setup_unc
     error "abstract: no setup and hold uncertainty in $::env(ABSTRACT_SDC)"
 }
 set checks {}
+set starts {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
@@ -122,6 +125,7 @@ foreach port [all_inputs -no_clocks] {
             set arrival [get_property [lindex [get_property $path points] 0] arrival]
             if {$check eq "setup"} {
                 dict set checks $name setup $edge [expr {$period - $setup_uncertainty - $arrival - $slack}]
+                dict set starts $name $edge $arrival
             } else {
                 dict set checks $name hold $edge [expr {$arrival - $slack - $hold_uncertainty}]
             }
@@ -154,6 +158,107 @@ if {$changed < 2000} {
 }
 write_view $kept
 utl::info FLW 922 "Took $changed setup and hold values of the $view view from the derated timing."
+
+# ============================================================================
+# Port budgets in place of what the cluster takes
+# ============================================================================
+# The budget view puts each port at its budget: an input's setup value makes
+# the top deliver it by its budget, and an output's clock-to-output is
+# delayed to its budget. The top's flow closes against this view, sign-off
+# against the slow view. No value is made more lenient than the slow view's.
+# The scan ports carry no function in this mode. The result and pending
+# outputs feed the other clusters' peer inputs, which this view already
+# budgets, so they keep their own delay.
+set kept_outputs {scan_* result_* pending_*}
+if {$view eq "budget"} {
+    set allowances {}
+    set pattern {set_input_delay\s+\S+\s+-max\s+\[expr \{(-?[0-9.]+) \+ ([0-9.]+)\}\]\s+\[get_ports\s+\{([^\}]*)\}\]}
+    foreach {match budget amount names} [regexp -all -inline $pattern $sdc_text] {
+        foreach name $names {
+            dict set allowances $name $amount
+        }
+    }
+    if {![regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*\n} $sdc_text -> late_derate]} {
+        error "abstract: no late cell derate in $::env(ABSTRACT_SDC)"
+    }
+
+    # inputs: latest arrival at the budget, the allowance taken off
+    set moved_inputs 0
+    dict for {name edges} $starts {
+        if {[string match scan_* $name]} continue
+        regsub {\[[0-9]+\]$} $name {} group
+        set allowance [expr {[dict exists $allowances $group] ? [dict get $allowances $group] : 0.0}]
+        dict for {edge arrival} $edges {
+            set budget_value [expr {$period - $setup_uncertainty - ($arrival - $allowance)}]
+            if {$budget_value > [dict get $checks $name setup $edge]} {
+                dict set checks $name setup $edge $budget_value
+                incr moved_inputs
+            }
+        }
+    }
+
+    # outputs: pin seen at its budget, the uncertainty that the top applies
+    # again added back, and the top's late derate divided out
+    set shifts {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set held 0
+        foreach pattern $kept_outputs {
+            if {[string match $pattern $name]} {
+                set held 1
+            }
+        }
+        if {$held} continue
+        foreach edge {rise fall} {
+            set paths [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1]
+            if {![llength $paths]} continue
+            set slack [get_property [lindex $paths 0] slack]
+            set shift [expr {max(0.0, ($slack + $setup_uncertainty) / $late_derate)}]
+            dict set shifts $name $edge $shift
+        }
+    }
+
+    set lines [view_lines]
+    set kept  {}
+    set pin   ""
+    set check ""
+    set edge  ""
+    set table ""
+    set changed 0
+    set shifted 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+            set check ""
+            set table ""
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set check ""
+            set table ""
+        } elseif {[regexp {timing_type\s*:\s*(setup_rising|hold_rising|rising_edge)\s*;} $line -> check]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {$check eq "setup_rising" && [dict exists $checks $pin setup $edge] &&
+                  [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+            set line [format "%s%.5f%s" $head [dict get $checks $pin setup $edge] $tail]
+            incr changed
+        } elseif {$check eq "rising_edge" && $table in {cell_rise cell_fall} &&
+                  [dict exists $shifts $pin [string range $table 5 end]] &&
+                  [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+            set shift [dict get $shifts $pin [string range $table 5 end]]
+            set values {}
+            foreach value [split $numbers ,] {
+                lappend values [format %.5f [expr {[string trim $value] + $shift}]]
+            }
+            set line "$head[join $values ,]$tail"
+            incr shifted
+        }
+        lappend kept $line
+    }
+    if {$changed < 1000 || $shifted < 150} {
+        error "abstract: budget view took only $changed setup values and $shifted output tables"
+    }
+    write_view $kept
+    utl::info FLW 923 "Budget view: $moved_inputs input setup values moved to their budgets, $shifted output delay tables delayed to theirs."
+}
 
 # ============================================================================
 # Slew limit on the inputs

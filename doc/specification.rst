@@ -1023,10 +1023,10 @@ data reach the ALU through the bypass in E, the cluster's longest path, so
 the cluster takes no more than about 320 ps on them, and the top's load
 registers are held at about 150 um from the south edge by the load input
 path below. The top's ``func`` mode holds ``scan_en`` at 0, so the scan
-ports carry no function there and are timed in ``scan_shift``. The top
-itself is not constrained by these budgets: it times the cluster pins on the
-cluster's views, so a top arrival stays within its budget only by the margin
-left above, which the boundary check measures on every build.
+ports carry no function there and are timed in ``scan_shift``. The top's
+flow closes against these budgets through the cluster's budget view
+(section `Cluster views`_), and the boundary check measures every group
+through the linked hierarchy on every build.
 
 The wire estimates are listed below for the worst cluster instance, against
 the allowance that the budgets above leave the top. The distances use the
@@ -1083,6 +1083,24 @@ any slew up to that, and the fast view takes a step edge, so its hold values
 hold for any slew. Every data input of every view carries a max_transition of
 80 ps, which the top's repair and its sign-off enforce. The clusters' own
 closure keeps the driving cell of the sign-off contract (``BUFx2``).
+
+The top's flow times the slow corner on a fifth view, the budget view, and
+its sign-off on the slow view. In the budget view every input's setup value
+is set so that the top must deliver the pin by its port budget, less any
+allowance, and every output's clock-to-output is delayed so that the top
+sees the pin driven at its budget. No value is more lenient than the slow
+view's. The result and pending outputs keep their own delay, because their
+paths end at the peer inputs, which the view already budgets. The scan
+ports keep theirs, because they carry no function in ``func``. Timed on
+release 1.5's routed top, the budget view showed each of the eight groups
+that missed their budgets at SS as negative slack at the cluster pins
+(``dispatch_index`` -43.2 ps, ``issue_index`` -26.1 ps, ``issue_ready``
+-33.4 ps). At the inputs this is 7 to 22.5 ps more than the boundary check
+measures through the linked hierarchy, and at the outputs the same within
+0.4 ps. A likely part of the difference is that the view counts from the
+cluster's clock pin, where the top's setup check takes the early clock
+arrival, while the boundary check counts from the late arrival at the
+reference register.
 
 The abstract covers M1 to M6 over the whole cluster, pins included. A via from
 M7 down to a pin can only land at that pin, so the top keeps M7 out of a

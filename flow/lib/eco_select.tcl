@@ -149,9 +149,61 @@ foreach end $ends {
 # that also drives pins off the path takes a buffer ahead of those pins, so
 # that the path's driver sees less load. A pin is moved behind the buffer
 # only if its own setup slack exceeds the room.
+# Each buffer is then inserted in this session on trial, with the wire
+# capacitance of the net that it splits on its output net, and kept only if
+# every moved pin still has the setup margin. The room alone was not
+# enough: on cluster run 17 a BUFx2 took 69 ps ahead of seven pins of
+# issue_index[1], one of them a select gate with 40 ps of room, and the
+# port's path into p_dest[5] then missed by 11.7 ps at sign-off.
 set setup_cell   [setting ECO_SETUP_CELL BUFx2_ASAP7_75t_R]
 set setup_margin [setting ECO_SETUP_MARGIN 20.0]
 set setup_limit  [setting ECO_SETUP_COUNT 4]
+
+proc wire_capacitance {net} {
+    sta::redirect_string_begin
+    report_net -digits 6 $net
+    set text [sta::redirect_string_end]
+    # one number, or a range across the corners (5.17-5.18)
+    if {![regexp {Wire capacitance:\s*([0-9.eE+]+)(?:-([0-9.eE+]+))?\s} $text -> low high]} {
+        utl::error FLW 961 "ECO select: no wire capacitance in the report of $net"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+# The trial buffer is taken out by hand, since remove_buffers left it in:
+# its loads go back to the net that it split, and it and its net are
+# destroyed.
+proc undo_trial {name count} {
+    set block [ord::get_db_block]
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} { utl::error FLW 963 "ECO select: no trial buffer $name to take out" }
+    set input ""
+    set output ""
+    foreach iterm [$instance getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$input eq "" || $output eq ""} { utl::error FLW 964 "ECO select: trial buffer $name lacks a net" }
+    set moved 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $instance} continue
+        $iterm disconnect
+        $iterm connect $input
+        incr moved
+    }
+    if {$moved != $count} { utl::error FLW 965 "ECO select: $moved of $count pins taken back from $name" }
+    odb::dbInst_destroy $instance
+    odb::dbNet_destroy $output
+}
+
+proc worst_setup {names} {
+    set worst ""
+    foreach name $names {
+        set slack [get_property [get_pins $name] slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
 
 set paths {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
@@ -186,9 +238,26 @@ foreach entry $paths {
         }
         if {[llength $off] < 2} continue
         dict set done $net_name 1
+
+        # trial insertion
+        set capacitance [wire_capacitance $net_name]
+        set trial_buffer eco_trial_$buffered
+        set trial_net    eco_trial_net_$buffered
+        insert_buffer -buffer_cell $setup_cell -load_pins $off -buffer_name $trial_buffer -net_name $trial_net
+        set trial_instance [get_cells -quiet -hierarchical *$trial_buffer*]
+        if {[llength $trial_instance] != 1} {
+            utl::error FLW 962 "ECO select: trial buffer $trial_buffer found [llength $trial_instance] times"
+        }
+        set_load $capacitance [get_nets -of_objects [get_pins -of_objects $trial_instance -filter "direction == output"]]
+        set after [worst_setup $off]
+        if {$after eq "" || $after < $setup_margin} {
+            utl::info FLW 943 "ECO select: [llength $off] loads of $net_name not moved, [format %.1f $after] ps of setup behind the trial buffer"
+            undo_trial [get_full_name $trial_instance] [llength $off]
+            continue
+        }
         lappend changes [list insert_buffer -buffer_cell $setup_cell -load_pins $off \
                              -buffer_name eco_setup_$buffered -net_name eco_setup_net_$buffered]
-        utl::info FLW 941 "ECO select: setup [format %.1f $slack] ps, [llength $off] loads of $net_name behind a buffer"
+        utl::info FLW 941 "ECO select: setup [format %.1f $slack] ps, [llength $off] loads of $net_name behind a buffer, [format %.1f $after] ps left on them"
         incr buffered
         break
     }
@@ -253,8 +322,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_m
             set name [get_full_name $instance]
             set master [get_property $instance ref_name]
             set next [stronger $master]
-            # The flow's hold buffers keep their size, which hold asked for.
-            set hold_cell_here [regexp {(^|/)hold[0-9]+$} $name]
+            # The flow's hold buffers keep their size, which hold asked for,
+            # and this session's trial buffers are not in the database.
+            set hold_cell_here [regexp {(^|/)(hold[0-9]+|eco_trial_[0-9]+.*)$} $name]
             if {$next ne "" && !$hold_cell_here && ![dict exists $resized $name] && ![renamed_cell $name] &&
                 ($best eq "" || $stage > [lindex $best 0])} {
                 set best [list $stage $name $master $next [get_property $path slack]]

@@ -515,3 +515,60 @@ these paths, by 10.0 ps at the least. For the budgets to hold, the top must
 be timed against them at the cluster pins, either with views written from
 the budgets for the top's repair, or with the budget differences as
 setup margins on those pins; neither has been built yet.
+
+The top closed against the budgets
+==================================
+
+Commit ed98f44 adds a fifth cluster view, the budget view, which the top's
+flow reads at the slow corner in place of the slow view (specification,
+cluster views). Its input setup values put every input at its budget, less
+the allowance, and its clock-to-output tables put every output that does
+not feed a peer cluster at its budget. Timed with sta on release 1.5's
+routed top and sign-off SPEF, it showed the eight SS misses as negative
+slack at the cluster pins: ``dispatch_index`` -43.2 ps, ``dispatch_payload``
+-38.4, ``issue_ready`` -33.4, ``load_data`` -27.0, ``issue_index`` -26.1,
+``load_next_tag`` -12.5, ``wakeup_valid`` -11.2 and ``issue_hold`` -7.4 ps.
+A first form that also moved the result and pending outputs gave the peer
+paths -230 to -269 ps, since the pending budgets (pin by 450 ps, peer input
+by 700 ps) leave 250 ps of wire where the top takes about 430 ps behind an
+output that is driven 200 ps early. Those outputs therefore keep their own
+delay, and the peer inputs' budgets hold those paths.
+
+Top route 20 is the top's flow at commit ed98f44 with seven threads on the
+views of cluster run 17 (release 1.5's cluster), in a working checkout. Its
+repair made the scheduler repeaters ``BUFx12f`` SLVT, where route 19 had
+``BUFx2`` and ``BUFx3`` LVT chains::
+
+    dispatch_index: dispatch_index[10] to g_cluster[2].u_cluster/input62/A
+        repeater             39.9    643.0  place24567/Y (BUFx12f_ASAP7_75t_SL)
+        repeater             37.4    725.7  place24566/Y (BUFx12f_ASAP7_75t_SL)
+
+The flow's global route read +18.6 ps against the budget view, and the
+router ended at 0 violations (4,257, 443, 271, 2, 0). ``signoff run --only
+slack,parasitics`` on its database read +23.3 ps of setup and +4.3 ps of
+hold, on the slow and fast views. The boundary check, run with release
+1.5's cluster sign-off run, passed at both corners::
+
+    PASS boundary budgets SS: 31 groups within their budgets, report build/hierarchy_trial/flat/boundary_SS.txt
+    PASS boundary budgets FF: 31 groups within their budgets, report build/hierarchy_trial/flat/boundary_FF.txt
+
+The eight groups that missed at SS, the top's arrival (inputs) or the time
+the top takes the pin (outputs), in ps:
+
+==================== ====== ====== ================== ========
+Group                Kind   Budget Route 19, rel. 1.5 Route 20
+==================== ====== ====== ================== ========
+``issue_index``      input  790    805.9, MISS        763.5
+``dispatch_index``   input  880    915.2, MISS        834.7
+``dispatch_payload`` input  925    956.4, MISS        903.4
+``load_data``        input  300    304.5, MISS        270.1
+``load_next_tag``    input  955    955.8, MISS        939.2
+``issue_ready``      output 400    366.2, MISS        468.0
+``issue_hold``       output 285    284.3, MISS        353.7
+``wakeup_valid``     output 330    318.6, MISS        384.8
+==================== ====== ====== ================== ========
+
+At FF the nearest group is ``issue_index`` at 67.6 ps against its 50 ps
+budget (release 1.5: 72.8 ps). Hold at the top fell from +7.9 to +4.3 ps.
+Route 20 had neither the full sign-off run nor flat timing; the release
+build from a clean checkout at that commit runs both.

@@ -92,6 +92,8 @@ route 17 (33)                exu_cluster  sign-off       +1.3       0      +2.9 
 global route 19 (top) (34)   exu          global route   +43.7      0      +40.0    0     -         -
 route 19 (top) (34)          exu          sign-off       +6.7       0      +7.9     0     0         -
 ECO on run 17 (35)           exu_cluster  sign-off       -11.7      -11.7  +10.5    0     0         -
+global route 20 (top) (36)   exu          global route   +18.6      0      +43.5    0     -         -
+route 20 (top) (36)          exu          sign-off       +23.3      0      +4.3     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -187,6 +189,10 @@ ECO on run 17 (35)           exu_cluster  sign-off       -11.7      -11.7  +10.5
 (35) ``make eco eco-final`` with 16 hold and 4 setup buffers on run 17's
      routed database; signed off in a folder of its own without
      ``--record``. Record of the ECO forms.
+(36) The top's flow against the cluster's budget view (commit ed98f44) on
+     run 17's views, seven threads; the DRC column is the router's count,
+     and sign-off ran only its slack and parasitics checks. Record of the
+     cluster port budgets.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).

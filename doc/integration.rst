@@ -27,29 +27,41 @@ Every figure names the run that produced it. The runs are listed below.
 =================== ==========================================================
 Run                 Content
 =================== ==========================================================
-release 1.5         ``make release`` at commit 6914e85 in a clean checkout,
-                    which made every run below in one run
+release 1.6         ``make release NUM_CORES=12`` at commit ed98f44 in a
+                    clean checkout, which made every run below in one run,
+                    the top's release run being repeated as stated below
 cluster run 17      layout of ``exu_cluster`` and its sign-off run with
-                    ``--record``, SIGNOFF PASS
-route 19            layout of ``exu`` on the views of cluster run 17 and its
-                    sign-off run with ``--record``, SIGNOFF PASS
+                    ``--record``, SIGNOFF PASS, made again by release 1.6
+                    with the same result
+route 20            layout of ``exu`` on the views of cluster run 17, closed
+                    against the cluster port budgets through the budget
+                    view, and its sign-off run with ``--record``, SIGNOFF
+                    PASS
 release runs        ``signoff run --release`` on the databases of cluster
-                    run 17 and route 19, SIGNOFF PASS at both levels
+                    run 17 and route 20, SIGNOFF PASS for the cluster and
+                    the top's result as given below
 hierarchy checks    ``make reset-check``, ``make scan-check``, ``make
                     flat-timing``, ``make boundary-budgets``, ``make
                     clock-tree`` and ``make idle-power`` on the final
-                    netlists and parasitics of cluster run 17 and route 19
+                    netlists and parasitics of cluster run 17 and route 20
 hand-off            ``make handoff-built`` on the final databases of cluster
-                    run 17 and route 19
+                    run 17 and route 20
 =================== ==========================================================
 
-Both levels are signed off by the sign-off command, as every sign-off run
-above, recorded and release alike, ends SIGNOFF PASS, and every step of the
-release passed. The boundary check was found after the release to have
-timed hold at SS. Run again with the fix on the same databases, it fails at
-SS on 8 of the 31 port groups, which still meet setup through the
-hierarchy. Section `Open Items and Estimates`_ lists this and the other
-open items.
+The budget view is a Liberty view of the cluster in which the setup value
+of each input is at its port budget and the clock-to-output delay of each
+output that does not face a peer cluster is at its budget. The top's flow
+is closed on it at SS, so that the top meets the cluster port budgets. The
+top's sign-off still uses the cluster's slow view.
+
+Both levels are signed off by the sign-off command. The recorded sign-off
+runs of cluster run 17 and route 20 end SIGNOFF PASS, and so does the
+cluster's release run. The top's release run was stopped by the kernel for
+lack of memory 270 s in (exit 137), while a separate ECO sign-off run, which
+is not part of the build, ran beside it. The top's release run was then run
+again on the same databases, and it ends SIGNOFF PASS.
+Every other step of the release passed. The boundary check passes at SS and
+FF in release 1.6. Section `Open Items and Estimates`_ lists the open items.
 
 
 Clocks
@@ -87,16 +99,16 @@ gives the figure for its own driver.
 ======== ================== ================== ==================================
 Corner   ``clk`` (ps)       ``axi_clk`` (ps)   Run
 ======== ================== ================== ==================================
-SS       485.7              479.2              route 19, BUFx2 at the port
-TT       366.0              348.9              route 19, BUFx2 at the port
-FF       300.5              274.0              route 19, BUFx2 at the port
-SS       428.8              412.5              hand-off, ideal edge
-TT       330.9              308.9              hand-off, ideal edge
-FF       276.9              248.3              hand-off, ideal edge
+SS       493.8              510.9              route 20, BUFx2 at the port
+TT       373.5              369.3              route 20, BUFx2 at the port
+FF       307.5              288.6              route 20, BUFx2 at the port
+SS       440.2              425.1              hand-off, ideal edge
+TT       340.2              319.7              hand-off, ideal edge
+FF       284.9              257.6              hand-off, ideal edge
 ======== ================== ================== ==================================
 
 Through the hierarchy at SS, ``clk`` reaches the block's 24,019 registers
-between 452.0 and 526.6 ps with a mean of 493.5 ps and 74.6 ps of skew
+between 470.8 and 528.9 ps with a mean of 492.8 ps and 58.1 ps of skew
 (``make clock-tree``, hierarchy checks). The groups are listed below. The
 planned limits are 595 ps of insertion and 100 ps of skew. The same figures
 were not measured at TT or FF.
@@ -104,19 +116,19 @@ were not measured at TT or FF.
 ============================ ========= ========= ========= ========= =========
 Sinks                        Count     Min (ps)  Max (ps)  Mean (ps) Skew (ps)
 ============================ ========= ========= ========= ========= =========
-top registers                1,855     452.0     526.6     485.7     74.6
-``g_cluster[0]``             3,694     481.7     507.7     492.7     26.0
-``g_cluster[1]``             3,694     493.5     519.5     504.5     26.0
-``g_cluster[2]``             3,694     473.9     499.9     484.9     26.0
-``g_cluster[3]``             3,694     481.7     507.7     492.7     26.0
-``g_cluster[4]``             3,694     493.9     519.9     504.9     26.0
-``g_cluster[5]``             3,694     473.9     499.9     484.9     26.0
-all registers                24,019    452.0     526.6     493.5     74.6
-payload macro clock pins     12        503.6     523.6     512.8     20.0
+top registers                1,855     470.8     528.9     493.8     58.1
+``g_cluster[0]``             3,694     488.4     514.4     499.4     26.0
+``g_cluster[1]``             3,694     480.3     506.4     491.4     26.0
+``g_cluster[2]``             3,694     476.6     502.7     487.6     26.0
+``g_cluster[3]``             3,694     488.4     514.4     499.4     26.0
+``g_cluster[4]``             3,694     480.8     506.8     491.8     26.0
+``g_cluster[5]``             3,694     476.0     502.0     487.0     26.0
+all registers                24,019    470.8     528.9     492.8     58.1
+payload macro clock pins     12        505.6     518.1     511.5     12.5
 ============================ ========= ========= ========= ========= =========
 
-The earliest top registers are the spine copies of ``g_cluster[5]`` in row 0
-(452.0 ps), and the latest is ``spine_valid[1]`` of row 0 (526.6 ps).
+The earliest top registers are the spine copies of ``g_cluster[4]`` in row 0
+(470.8 ps), and the latest is ``spine_valid[2]`` of row 0 (528.9 ps).
 
 
 Port Timing
@@ -127,7 +139,7 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the ``func`` mode of route 19, read on its sign-off database
+each group in the ``func`` mode of route 20, read on its sign-off database
 and extraction. Where a group has two figures, the first is for the worst
 path from its inputs and the second for the worst path to its outputs.
 Every hold budget is 0 ps.
@@ -135,25 +147,26 @@ Every hold budget is 0 ps.
 ================== ====== =========== ============= ============== ==============
 Interface          Edge   Clock       Budget (ps)   Setup, SS (ps) Hold, FF (ps)
 ================== ====== =========== ============= ============== ==============
-Scheduler, issue   north  ``clk``     input 500     +6.7           +13.1
+Scheduler, issue   north  ``clk``     input 500     +34.4          +20.1
 and dispatch
-Scheduler, ready,  north  ``clk``     output 560    +94.0          +115.5
+Scheduler, ready,  north  ``clk``     output 560    +136.5         +114.5
 hold and wakeup
-Reorder buffer,    north  ``clk``     output 560    +359.2         +39.6
+Reorder buffer,    north  ``clk``     output 560    +307.8         +42.7
 results
-Load-store unit,   south  ``clk``     input 625     +23.8          +24.1
+Load-store unit,   south  ``clk``     input 625     +23.3          +28.2
 load return
-Core reset and     north, ``clk``,    input 625,    +37.5 / +60.0  +32.6 / +102.8
+Core reset and     north, ``clk``,    input 625,    +41.9 / +54.7  +38.1 / +100.0
 scan               south  ``axi_clk`` output 625
                           (chain 26)
-AXI4-Lite          west   ``axi_clk`` input 1250,   +821.0 /       +7.9 / +64.7
-                                      output 1250   +895.1
+AXI4-Lite          west   ``axi_clk`` input 1250,   +781.8 /       +4.3 / +59.0
+                                      output 1250   +916.7
 ================== ====== =========== ============= ============== ==============
 
-Route 19 meets setup and hold at SS, TT and FF in both modes. Its worst
-setup path runs from ``issue_index[11]`` into ``g_cluster[2]`` (+6.7 ps at
-SS), and its worst hold path from ``s_axi_araddr[2]`` into the AXI4-Lite
-read index register (+7.9 ps at FF).
+Route 20 meets setup and hold at SS, TT and FF in both modes. Its worst
+setup path runs from ``load_size[2]`` into the load path register
+``u_load_path/g_port[1].data_q[40]`` (+23.3 ps at SS), and its worst hold
+path from ``s_axi_wstrb[0]`` into the AXI4-Lite request register
+``u_regs/request_full`` (+4.3 ps at FF).
 
 In ``scan_shift`` both clocks run at 10 ns, ``scan_en`` is held at 1 and
 every port has a budget of 5000 ps.
@@ -229,11 +242,12 @@ cluster c                                            ``scan_in[4c+3]``
 
 Each chain ends on ``scan_out`` of the same index. All scan ports and
 ``scan_en`` are on the south edge. ``scan_en`` has a 625 ps budget and is
-held at 0 in ``func``. In ``scan_shift`` setup is met by 4,256.7 ps at SS
-(route 19). Inside the block the scan group of the clusters (``scan_en`` and
-``scan_in``) is reached at 986.2 ps at SS, on ``scan_in[15]``, against the
-clusters' 625 ps budget (``make boundary-budgets``, hierarchy checks), which
-is allowed only because ``func`` holds ``scan_en`` at 0.
+held at 0 in ``func``. In ``scan_shift`` setup is met by 4,284.4 ps at SS
+(route 20). Inside the block the ``scan_en`` group of the clusters is
+reached at 940.8 ps at SS, on the path from ``scan_in[14]`` into
+``g_cluster[3]``, against the clusters' 625 ps budget (``make
+boundary-budgets``, hierarchy checks). This is allowed only because
+``func`` holds ``scan_en`` at 0, and the group is not counted in ``func``.
 
 
 Power
@@ -262,7 +276,7 @@ M1, M2   0.018          0.54         cell rails
 Bumps and IR drop
 -----------------
 
-The IR run of route 19 feeds the grid at the planned bump sites: pads of
+The IR run of route 20 feeds the grid at the planned bump sites: pads of
 16 um in columns 25 um apart, alternately ``VDD`` and ``VSS``, in rows 50 um
 apart. Each pad lands on the M9 strap of its own net and is fed at three
 points 6 um apart along it. The pad centres are below, in the block's own
@@ -284,7 +298,7 @@ Level         Share    Measured, SS            Run
 exu_cluster   1.0%     0.78% (4.90 mV)         cluster run 17
                        ``VDD``, 0.72% (4.55
                        mV) ``VSS``
-exu           1.5%     0.96% (6.04 mV)         route 19
+exu           1.5%     0.96% (6.04 mV)         route 20
                        ``VDD``, worst in
                        ``g_cluster[2]``, and
                        0.91% (5.75 mV)
@@ -292,10 +306,10 @@ exu           1.5%     0.96% (6.04 mV)         route 19
                        ``g_cluster[3]``
 ============= ======== ======================= ================================
 
-The drop holds only for bumps on these sites. Route 19 draws 104.5 mW at SS
+The drop holds only for bumps on these sites. Route 20 draws 104.8 mW at SS
 on the workload, each of the six clusters taken at the 14.66 mW of cluster
-run 17. Through the hierarchy at SS, the standard cells draw 8.46 mW while
-the block is idle and 69.13 mW on the workload, a ratio of 12.2% against
+run 17. Through the hierarchy at SS, the standard cells draw 8.60 mW while
+the block is idle and 69.44 mW on the workload, a ratio of 12.4% against
 the limit of 15%, and the payload macros 26.60 mW in both
 (``make idle-power``, hierarchy checks).
 
@@ -368,8 +382,10 @@ Folder              Views
 ``cells``           the cell list, written by the cell list script
 =================== ===========================================================
 
-The cluster's models are the flow's views that the top was built on, each
-written in a session that loads one corner alone. The top's models are
+The cluster's models are the flow's slow, typical and fast views, on which
+the top is signed off, each written in a session that loads one corner
+alone. The budget view on which the top's flow was closed is not handed
+off. The top's models are
 written the same way, on the top's own parasitics with the cluster's model
 of the same corner. The parasitics are extracted with the platform's via
 resistances, as at sign-off. The kit's extraction rules hold one model, so
@@ -382,24 +398,24 @@ Read-back
 ---------
 
 Each view is read back by a tool other than the one that wrote it. In the
-hand-off of release 1.5, KLayout found both layouts and both abstracts
+hand-off of release 1.6, KLayout found both layouts and both abstracts
 at the size and pin count of their databases (909 and 1,161 pins) and
 confirmed that ``exu.gds`` holds the cluster's 190 cells with the geometry of
-``exu_cluster.gds``. sta linked the three netlists (46,075, 22,039 and
-298,483 leaf cells), found every loaded net annotated in all six parasitic
+``exu_cluster.gds``. sta linked the three netlists (46,075, 22,275 and
+298,719 leaf cells), found every loaded net annotated in all six parasitic
 files, and read all four constraint files without a warning.
 
 The models were timed by sta at SS in a wrapper that places the block alone,
 with the level's ``func`` constraints, and compared with the worst setup
-slack on a port path of the level's sign-off run. The results of release
-1.5 are listed below.
+slack on a port path of the level's sign-off run. The results of the
+hand-off of release 1.6 are listed below.
 
 =============== ============ ============ =========== ============
 Model           Model (ps)   Sign-off     Difference  Inputs with
                              (ps)                     setup arcs
 =============== ============ ============ =========== ============
 exu_cluster, SS -5.3         +1.3         -6.6        721
-exu, SS         +51.4        +6.7         +44.7       567
+exu, SS         +52.4        +23.3        +29.1       567
 =============== ============ ============ =========== ============
 
 The top's model reads high at its inputs for two reasons.
@@ -408,10 +424,10 @@ loses the 5% derate on the block's own part of it, and the model is written
 from ideal edges, where sign-off drives every port, the clocks too, from a
 ``BUFx2_ASAP7_75t_R``. On release 1.1's top the ten worst ports at sign-off
 were all inputs, and the model read 42.0 to 54.3 ps above sign-off on them.
-That port-by-port comparison was not repeated on release 1.5. The cluster's
-model is the flow's view, which carries the derated setup values. The check
-compares the worst slacks alone and allows 50 ps, so it passes on the top
-although single inputs can differ by more. The chip should therefore time
+That port-by-port comparison was not repeated on release 1.5 or 1.6. The
+cluster's model is the flow's view, which carries the derated setup values.
+The check compares the worst slacks alone and allows 50 ps, so it passes on
+the top although single inputs can differ by more. The chip should therefore time
 the block flat. A change of the budgets without a new sign-off run fails
 the check. Hold was not compared, and the TT and FF models were not timed
 against sign-off.
@@ -423,42 +439,47 @@ their own models, and no model covers ``scan_shift``.
 Open Items and Estimates
 ========================
 
-The items below are open in release 1.5 and in the project's own checks.
+The items below are open in release 1.6 and in the project's own checks.
 Each is listed with its figure and run.
 
 ======================== ================================================ ==================
 Item                     Figure                                           Run
 ======================== ================================================ ==================
-Partition budgets        ``make boundary-budgets`` passes at FF and fails hierarchy checks,
-                         at SS on 8 of the 31 groups. The top delivers    run again after
-                         ``dispatch_index`` at 915.2 ps against 880,      the release
-                         ``dispatch_payload`` at 956.4 against 925,
-                         ``issue_index`` at 805.9 against 790,
-                         ``load_data`` at 304.5 against 300 and
-                         ``load_next_tag`` at 955.8 against 955, and
-                         takes ``issue_ready``, ``wakeup_valid`` and
-                         ``issue_hold`` at 366.2, 318.6 and 284.3 ps
-                         against 400, 330 and 285.
-ECO stage                ``make eco`` adds buffers to a copy of a routed  release 1.1,
-                         database and ended clean at both levels on       record of the ECO
-                         release 1.1, but is not part of the flow, and
-                         no ECO database has been signed off. After
-                         detailed routing, timing is repaired only by
-                         Vt swaps chosen on extracted wiring, 89 in the
-                         cluster and none in the top.
-Merged GDS               the standard cells used by both levels hold      hand-off
-                         each shape twice in ``exu.gds``, 20,368 shapes
+ECO stage                ``make eco`` adds buffers to a copy of a routed  ECO run on
+                         database but is not part of the flow. On         cluster run 17,
+                         cluster run 17 an ECO with 16 hold and 3 setup   route 20
+                         buffers routed clean, and its database gave
+                         SIGNOFF PASS with +2.7 ps of setup at SS and
+                         +10.5 ps of hold at FF. The setup buffers are
+                         now tried in the timing session before they
+                         are chosen. Release 1.6's top is built on
+                         cluster run 17 itself, not on the ECO
+                         database. After detailed routing, timing is
+                         repaired only by Vt swaps chosen on extracted
+                         wiring, 89 in the cluster and none in the top.
+Merged GDS               the standard cells used by both levels hold      hand-off,
+                         each shape twice in ``exu.gds``, 20,368 shapes   route 20
                          in all, as the merge added the cluster's copies
                          of those cells to the kit's. The DRC deck passed
-                         on this GDS in route 19.
+                         on this GDS in route 20.
 ======================== ================================================ ==================
 
-Every path across a cluster boundary meets setup and hold through the
-hierarchy, and flat timing of the linked hierarchy passes in both modes at
-SS and FF, with +10.0 ps of setup at SS and +7.9 ps of hold at FF in
-``func`` (``make flat-timing``, hierarchy checks). The budgets are
-therefore missed against the figures the cluster was closed on, and no
-path across a cluster boundary fails.
+The partition budgets are no longer an open item. In release 1.6 the
+boundary check passes at SS and FF, and every port group of the clusters
+that is timed in ``func`` is within its budget (``make boundary-budgets``,
+hierarchy checks). The ``scan_en`` and ``scan_out`` groups are not counted
+in ``func``, as section `Scan`_ states. Flat timing of the linked hierarchy
+passes in both modes at SS and FF (``make flat-timing``, hierarchy checks).
+Its worst slacks are listed below.
+
+========== ====== ================ ===============
+Mode       Corner Setup (ps)       Hold (ps)
+========== ====== ================ ===============
+func       SS     +21.7            +17.9
+func       FF     +199.7           +4.3
+scan_shift SS     +4,293.2         +35.2
+scan_shift FF     +4,533.1         +8.2
+========== ====== ================ ===============
 
 The following views and figures rest on estimates.
 

@@ -328,10 +328,54 @@ Static IR drop, SS              0.78%          0.78%
 =============================== ============== ==============
 
 The hold buffers lifted the worst hold slack from +2.9 to +10.5 ps, but
-the first of them, on ``issue_index`` ahead of the payload macro's read
-address, also delays the port's path into the destination-tag copy
-``p_dest``, which now misses setup by 11.7 ps. The timing session checks
-the setup room of the paths through the pin that it pads, not of the other
-loads behind the same buffer; that check is the next change. The ECO
+the port's path into the destination-tag copy ``p_dest`` now misses setup
+by 11.7 ps. This was first put down to the hold buffer on ``issue_index[2]``
+ahead of the payload macro's read address. The sign-off path shows
+otherwise: it runs from ``issue_index[1]`` through a setup buffer,
+``u_payload/eco_setup_314377`` (``BUFx2``, 68.8 ps), which the session had
+put ahead of seven loads of the port's net, among them the ``NOR2`` at the
+head of the 32:1 select. Each of those pins had more than the 40 ps of room
+that the session asks for, but the buffer took more than that. The ECO
 database is therefore not signed off, and the release stays on the flow's
 own database.
+
+Setup buffers tried before they are chosen
+==========================================
+
+Commit 7f9146c makes the timing session insert each setup buffer on trial,
+put the wire capacitance of the net that it splits on the buffer's output
+net, and keep the buffer only if every pin behind it still has the 20 ps
+setup margin. A refused buffer is taken out by hand, since
+``remove_buffers`` left it in the database. On cluster run 17 with release
+1.5's sign-off SPEFs, the session refused two of the five candidates::
+
+    [INFO FLW-0943] ECO select: 7 loads of net114 not moved, -15.7 ps of setup behind the trial buffer
+    [INFO FLW-0943] ECO select: 25 loads of u_payload/net10001 not moved, -48.3 ps of setup behind the trial buffer
+
+The first is the buffer that failed sign-off above. With the other three
+setup buffers and the same 16 hold buffers (``ECO_SIZE_COUNT=0``), the
+editing session's router gave 2,970, 633, 530, 2, 2 and 0 violations, and
+``make eco-final`` streamed the database. Its sign-off run, with ``-D
+results=`` in a folder of its own and without ``--record``, ran beside the
+release 1.6 build and passed::
+
+    SIGNOFF PASS exu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== ============== ============== ==============
+Figure                          Cluster run 17 First ECO      ECO with trial
+=============================== ============== ============== ==============
+Buffers, hold / setup           -              16 / 4         16 / 3
+Setup, func, SS                 +1.3 ps        -11.7 ps       +2.7 ps
+Setup, func, TT / FF            +65.9 / +99.9  -              +68.6 / +102.3
+Hold, func, FF                  +2.9 ps        +10.5 ps       +10.5 ps
+Cells placed                    46,074         46,094         46,093
+Router violations / DRC / LVS   0 / 0 / passed 0 / 0 / passed 0 / 0 / passed
+Static IR drop, SS              0.78%          0.78%          0.78%
+=============================== ============== ============== ==============
+
+The stage is still not part of ``make signoff``: its database is a
+signed-off alternative to cluster run 17 with more hold margin, and the top
+of release 1.6 is built on run 17's views. The trial does not model the
+wire resistance between the new buffer and its loads, and the hold buffers
+are not tried in this way; both are left as they were.
+

@@ -94,6 +94,7 @@ route 19 (top) (34)          exu          sign-off       +6.7       0      +7.9 
 ECO on run 17 (35)           exu_cluster  sign-off       -11.7      -11.7  +10.5    0     0         -
 global route 20 (top) (36)   exu          global route   +18.6      0      +43.5    0     -         -
 route 20 (top) (36)          exu          sign-off       +23.3      0      +4.3     0     0         -
+ECO on run 17, trial (37)    exu_cluster  sign-off       +2.7       0      +10.5    0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -192,7 +193,12 @@ route 20 (top) (36)          exu          sign-off       +23.3      0      +4.3 
 (36) The top's flow against the cluster's budget view (commit ed98f44) on
      run 17's views, seven threads; the DRC column is the router's count,
      and sign-off ran only its slack and parasitics checks. Record of the
-     cluster port budgets.
+     cluster port budgets. Release 1.6 built the same layout, with the same
+     DEF, on its own cluster run 17, and its full sign-off run gave the
+     same slack (record of release 1.6).
+(37) ``make eco eco-final`` with setup buffers tried before they are chosen
+     (commit 7f9146c): 16 hold and 3 setup buffers on run 17's routed
+     database, SIGNOFF PASS without ``--record``. Record of the ECO forms.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -228,3 +234,4 @@ The records of the runs that decided something:
 - `Release 1.3 build from a clean checkout <release_1_3.rst>`_
 - `Release 1.4 build from a clean checkout <release_1_4.rst>`_
 - `Release 1.5 build from a clean checkout <release_1_5.rst>`_
+- `Release 1.6 build from a clean checkout <release_1_6.rst>`_

@@ -8,18 +8,18 @@ exu,bench_ops_per_cycle,6
 exu,bench_remote_chain_cycles_per_op,2
 exu,bench_workload_end_ns,1596.88
 exu,bench_workload_start_ns,96.875
-exu,cell_area_um2,2914.7
+exu,cell_area_um2,2963.14
 exu,core_area_um2,107483
 exu,die_area_um2,109024
 exu,excepted_endpoints,0
 exu,exceptions,2
-exu,hold_slack_ns,0.007892
+exu,hold_slack_ns,0.004268
 exu,period_ns,1.25
-exu,power_mw,104.537
-exu,setup_slack_ns,0.006655
+exu,power_mw,104.849
+exu,setup_slack_ns,0.023339
 exu,synth_cells,7650
 exu,timed_endpoints,17498
-exu,wire_length_um,652827
+exu,wire_length_um,652884
 exu_cluster,bench_idle_end_ns,1079.38
 exu_cluster,bench_idle_start_ns,79.375
 exu_cluster,bench_issue_to_result_cycles,5

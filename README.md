@@ -11,7 +11,7 @@ The block is built on ASAP7 at 800 MHz with the yield-approved cell list.
 
 ![exu routed](doc/images/exu_6_final.png)
 
-The picture shows the routed top of release 1.5 (route 19), drawn by `make
+The picture shows the routed top of release 1.6 (route 20), drawn by `make
 picture`: the six clusters (green) in two columns, with the east column
 mirrored, and the spine between them holding the register block (cyan), the
 three copies of the spine registers (red), one beside each cluster row, and
@@ -28,34 +28,33 @@ red for the run's worst, in
 
 ## Status
 
-Both levels are signed off, and the hierarchy is not yet closed on its
-cluster port budgets. Release 1.5, commit 6914e85, was built by `make
-release` in a fresh clone whose `build/` started empty, and every step
-passed in one run of 12,166 s: SIGNOFF PASS at `exu_cluster` and at `exu`,
-in the runs that recorded `runs/signoff.csv` and in the release runs, and
-every project script (record in [runs/release_1_5.rst](runs/release_1_5.rst)).
-The cluster layout is cluster run 17 and the top layout route 19. After the
-run, the boundary check's SS half was found to have timed hold instead of
-setup since commit 38d5e9c. Run again with the fix on the same databases,
-it fails at SS on 8 of 31 groups, so row `partition_budgets` stays in
-`signoff/pending` and the design is not signed off as a whole.
+Release 1.6, commit ed98f44, was built by `make release` in a fresh clone
+whose `build/` started empty (record in
+[runs/release_1_6.rst](runs/release_1_6.rst)). Both levels give SIGNOFF
+PASS in the runs that recorded `runs/signoff.csv`, and every project script
+passes, the boundary check at SS and FF included. The design is therefore
+signed off as a whole at this commit. The cluster's release run passed in
+the build. The top's release run was killed by the kernel for lack of
+memory while a separate ECO sign-off run shared the machine, and run again
+on the same databases it ends SIGNOFF PASS. The build took 13,419 s. The cluster
+layout is cluster run 17 again and the top layout is route 20. Row
+`partition_budgets` has left `signoff/pending`, which now holds no row.
 
 - `exu_cluster`: setup +1.3 ps at SS and hold +2.9 ps at FF against the
   per-port budgets, router, DRC and LVS clean.
-- `exu`: setup +6.7 ps at SS and hold +7.9 ps at FF, router, DRC and LVS
+- `exu`: setup +23.3 ps at SS and hold +4.3 ps at FF, router, DRC and LVS
   clean.
+- The top's flow now closes against the cluster port budgets. It times the
+  slow corner on a budget view of the cluster, in which every input sits at
+  its budget and every output that does not feed a peer cluster is driven
+  at its budget, while sign-off keeps the slow view (specification, cluster
+  views). Route 19 of release 1.5 had missed eight groups at SS, because
+  the top was closed against what the cluster's views take. In route 20
+  the nearest groups are `load_next_tag` at 939.2 ps against 955,
+  `dispatch_payload` 903.4 against 925 and `issue_index` 763.5 against
+  790 ([budget record](runs/exu_partition_budgets.rst)).
 - Flat timing through the linked hierarchy passes in both modes at SS and
-  FF, with +10.0 ps of setup at SS and +7.9 ps of hold at FF.
-- The boundary check passes at FF on all 31 groups. At SS the top delivers
-  five input groups later than their budgets (`dispatch_index` at 915.2 ps
-  against 880, `dispatch_payload` 956.4 against 925, `issue_index` 805.9
-  against 790, `load_data` 304.5 against 300, `load_next_tag` 955.8 against
-  955) and takes three cluster outputs earlier than theirs (`issue_ready`
-  at 366.2 ps against 400, `wakeup_valid` 318.6 against 330, `issue_hold`
-  284.3 against 285). Every one of these paths still meets setup through
-  the hierarchy, by 10.0 ps or more. They miss their budgets because the
-  top is closed against what the cluster's views take, not against the
-  budgets.
+  FF, with +21.7 ps of setup at SS and +4.3 ps of hold at FF.
 - The clock tree check, idle power, the reset and scan shift simulations,
   the cell list, the cluster's floorplan check and the hand-off views with
   their read-back all pass.
@@ -64,8 +63,8 @@ it fails at SS on 8 of 31 groups, so row `partition_budgets` stays in
   and a4ea0f2 (the spine registers in three copies, one per cluster row).
 
 The targets against the measured figures are listed below. Every figure
-comes from release 1.5 at commit 6914e85: its sign-off runs (cluster run 17
-and route 19), its hierarchy checks and its hand-off step.
+comes from release 1.6 at commit ed98f44: its sign-off runs (cluster run 17
+and route 20), its hierarchy checks and its hand-off step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,65 +76,67 @@ and route 19), its hierarchy checks and its hand-off step.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off and release runs |
 | Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | sign-off runs |
 | Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 46,074 (placed), 36,097 of them neither buffers nor ties | cluster run 17 |
-| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 22,033 (placed), 7,315 of them neither buffers nor ties | route 19 |
+| Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 22,269 (placed), 7,315 of them neither buffers nor ties | route 20 |
 | Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +1.3 / +65.9 / +99.9 ps | cluster run 17 |
 | Hold WNS, exu_cluster, FF | 0 | +2.9 ps | cluster run 17 |
-| Setup WNS / TNS, exu, func, SS | 0 | +6.7 ps / 0 | route 19 |
-| Setup WNS, exu, func, TT / FF | 0 | +125.2 / +146.0 ps | route 19 |
-| Hold WNS, exu, FF | 0 | +7.9 ps | route 19 |
-| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.7 ps, exu +4,256.7 ps | sign-off runs |
+| Setup WNS / TNS, exu, func, SS | 0 | +23.3 ps / 0 | route 20 |
+| Setup WNS, exu, func, TT / FF | 0 | +150.8 / +214.8 ps | route 20 |
+| Hold WNS, exu, FF | 0 | +4.3 ps | route 20 |
+| Setup WNS, scan_shift, SS | 0 | exu_cluster +4,047.7 ps, exu +4,284.4 ps | sign-off runs |
 | Router violations / DRC / LVS, exu_cluster | clean | 0 / passed / passed | cluster run 17 |
-| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 19 |
+| Router violations / DRC / LVS, exu | clean | 0 / passed / passed | route 20 |
 | Clock latency / port skew, exu_cluster alone, SS | 250 ps / 40 ps planned | 292.2 ps mean / 15.0 ps | cluster run 17 |
-| Port register skew, exu, SS | 62.5 ps | 40.9 ps | route 19 |
-| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.9 ps / 24.9 ps | sign-off runs |
-| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 452.0 to 526.6 ps / 74.6 ps over 24,019 registers | `make clock-tree` |
-| Flat timing across the hierarchy, func, SS / FF | 0 | setup +10.0 ps, hold +20.3 ps / setup +169.9 ps, hold +7.9 ps | `make flat-timing` |
-| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,260.9 / +4,498.4 ps, hold +33.8 / +7.2 ps | `make flat-timing` |
-| Cluster port budgets through the hierarchy | every group within its budget | FF: 31 of 31 groups; SS: 23 of 31, with the script as fixed after the run | `make boundary-budgets` |
-| SLVT share per level | at most 32% | cluster 4.4%, top 16.7%, no cell outside the list | `make check-cells` on the final netlists |
-| Idle power / workload power | at most 15% | 12.2% (8.46 against 69.13 mW, standard cells) | `make idle-power` |
+| Port register skew, exu, SS | 62.5 ps | 35.1 ps | route 20 |
+| Clock-pin slew, exu_cluster / exu, TT | 60 ps | 50.9 ps / 26.5 ps | sign-off runs |
+| Clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 470.8 to 528.9 ps / 58.1 ps over 24,019 registers | `make clock-tree` |
+| Flat timing across the hierarchy, func, SS / FF | 0 | setup +21.7 ps, hold +17.9 ps / setup +199.7 ps, hold +4.3 ps | `make flat-timing` |
+| Flat timing across the hierarchy, scan_shift, SS / FF | 0 | setup +4,293.2 / +4,533.1 ps, hold +35.2 / +8.2 ps | `make flat-timing` |
+| Cluster port budgets through the hierarchy | every group within its budget | 31 of 31 groups at SS and at FF | `make boundary-budgets` |
+| SLVT share per level | at most 32% | cluster 4.4%, top 17.9%, no cell outside the list | `make check-cells` on the final netlists |
+| Idle power / workload power | at most 15% | 12.4% (8.60 against 69.44 mW, standard cells) | `make idle-power` |
 | Utilization, partition | 46% | 50.4% placed | `make floorplan-check`, cluster run 17 |
 | Channels between stacked clusters | at most 12 um | 9.936 and 10.128 um in each column | the top's floorplan stage (FLW-0912) |
 | Static IR drop, cluster / top | 1.0% / 1.5% | 0.78% / 0.96% | sign-off runs |
 | Die outline, cluster / top | at most 12,432 / 110,000 um2 | 78.84 x 157.68 um (12,431 um2) / 220.05 x 495.45 um (109,024 um2) | sign-off runs |
-| Workload power, exu at SS | none | 104.5 mW, each cluster counted at 14.7 mW | sign-off runs |
+| Workload power, exu at SS | none | 104.8 mW, each cluster counted at 14.7 mW | sign-off runs |
 
 ENTRIES stays at 48, the bottom of the allowed range, and about 39,600 cells
 is the corrected planned size of the cluster (see the synthesis record).
 The bench runs, mutants and coverage are run by `signoff` in CI on every
 landing. `runs/signoff.csv` holds the figures that the sign-off runs of
-release 1.5 recorded.
+release 1.6 recorded.
 
 ## What is open
 
-Every miss is listed in `signoff/pending` with its figure and cause. In
-short:
+`signoff/pending` holds no row. The items below are open in the project's
+own terms:
 
-- The cluster port budgets at SS (above, and the
-  [budget record](runs/exu_partition_budgets.rst)).
-- Setup at SS passes with little margin at both levels: +1.3 ps in the
-  cluster and +6.7 ps at the top.
-- The top's slew repair at global route still costs about 30 s of
-  incremental global routing per buffer (32 buffers, 982 s in release 1.5).
+- Setup at SS passes with little margin in the cluster (+1.3 ps). The top
+  has +23.3 ps, and the boundary check's nearest group is `load_next_tag`,
+  15.8 ps inside its budget.
+- The budget view reads 7 to 22.5 ps more pessimistic at the cluster inputs
+  than the boundary check through the linked hierarchy (measured on
+  release 1.5's top), so the top's flow closes with that much margin to
+  spare. The cause has not been shown.
+- The pending-tag budgets are not consistent with the wire between the
+  clusters: a pending output may be driven as late as 450 ps and its peer
+  input must be reached by 700 ps, which leaves 250 ps, where route 19 of
+  release 1.5 took about 430 ps. Both checks pass only because the clusters
+  drive those outputs about 200 ps early. The budget view therefore keeps
+  the real delay on the result and pending outputs.
+- The top's slew repair at global route still costs about 36 s of
+  incremental global routing per buffer (33 buffers, 1,198 s in release
+  1.6).
 - The ECO stage that adds cells to a routed database (`make eco`, three
   sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
-  or `exu`) ends clean at both levels: on release 1.1's cluster with 20
-  buffers (router markers 1,719, 491, 444, 4, 0; 77 min, 16.5 GB) and on
-  release 1.1's top with 16 hold buffers and one size (201, 10, 5, 0; 22
-  min, 17.9 GB). It is not part of the flow. Its timing session disagreed
-  with sign-off for two causes, both now fixed: the constraints were read
-  ahead of the parasitics, and the clock tree's escaped net names, which
-  sign-off renames, hid 1,000 nets of the sign-off SPEF. On release 1.3's
-  routed cluster, with the sign-off SPEFs, the session now reads +0.3 ps of
-  setup and +1.2 ps of hold against sign-off's +0.24 and +1.13 ps
-  ([record](runs/eco_routed_database.rst)). On release 1.5's cluster the
-  stage added 16 hold and 4 setup buffers, routed clean and was streamed by
-  `make eco-final`. Its sign-off run raises hold at FF from +2.9 to +10.5 ps
-  but fails setup at SS by 11.7 ps on one endpoint, behind a hold buffer on
-  `issue_index`, so no ECO database is signed off yet. Setup and hold are
-  repaired before detailed routing and by Vt swaps chosen on extracted
-  wiring after it.
+  or `exu`) is not part of the flow. Its timing session now inserts each
+  setup buffer on trial and keeps it only if every pin behind it keeps its
+  setup margin. On cluster run 17, with 16 hold and 3 setup buffers, it
+  routed clean, and its database gives SIGNOFF PASS with +2.7 ps of setup
+  at SS and +10.5 ps of hold at FF
+  ([record](runs/eco_routed_database.rst)). The release's top is built on
+  cluster run 17 itself. Setup and hold are repaired before detailed
+  routing and by Vt swaps chosen on extracted wiring after it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck
   at 1 on a second `exu_cluster` that it drives at its own ports, since no
   `exu` port shows it: every load write at the top is announced a cycle
@@ -164,13 +165,13 @@ It places `exu_cluster` through global placement with its gate checks and the
 floorplan check, runs `signoff` on both levels for the lock, design, bench,
 mutants and coverage, runs the top-level bench's reset cases on the RTL and
 on two patched copies that it must catch (`make reset-cases`), synthesizes
-the top and runs `signoff --early` on each level. It took 556 s on commit
-e1e65da with an empty `HOME`. Other targets:
+the top and runs `signoff --early` on each level. It took 569 s on commit
+a69a12c with an empty `HOME`. Other targets:
 
 | Command | Does |
 |---|---|
 | `make final BLOCK=exu_cluster` | the cluster from synthesis to GDS |
-| `make views` | the cluster's LEF and Liberty views, one session per corner |
+| `make views` | the cluster's LEF and Liberty views, one session per corner, and the budget view that the top's flow reads at SS |
 | `make -f flow/exu/top.mk CLUSTER_VIEWS=build/flow/views top-final` | the top to GDS on those views |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the project's scripts, each step's log, verdict and wall time in `build/steps` (hours, outside CI) |
 | `make release` | `make signoff`, whose sign-off runs record their figures in `runs/signoff.csv`, then `signoff run --release` on each level's same databases and the hand-off views; its commit, wall time and verdicts go to `build/release/release.txt` |

@@ -140,6 +140,37 @@ Hold at the top fell from +7.9 to +4.3 ps. Its worst hold path runs from
 view does not touch. Its worst setup path runs from ``load_size[2]`` into
 the load register ``u_load_path/g_port[1].data_q[40]`` (+23.3 ps).
 
+Hand-off views
+==============
+
+The hand-off step read every view back and passed. The hashes of the views
+are in ``build/handoff/manifest.txt`` of the build. The main ones (sha256,
+first 16 digits):
+
+======================== ================ ===========
+View                     sha256           Bytes
+======================== ================ ===========
+gds/exu.gds              f18fd88854950594 126,838,718
+gds/exu_cluster.gds      230b5e055ac19a02 87,554,338
+lef/exu.lef              25225ec398eba10e 189,725
+lef/exu_cluster.lef      e77d8b2f6a4dd3c8 147,711
+netlist/exu.v            edefc0f397bf6d3c 2,961,067
+netlist/exu_cluster.v    3e5ff8cacd7c1223 10,052,874
+netlist/exu_flat.v       7b5ea432447c34ac 13,013,941
+lib/exu_SS.lib           9d37f6fe9dcc8cac 944,614
+lib/exu_cluster_SS.lib   7619229829051995 638,644
+spef/exu_SS.spef         62fd909eb7a3bbc4 32,819,505
+spef/exu_cluster_SS.spef 2b36d865e2e46444 107,781,599
+======================== ================ ===========
+
+The cluster's LEF, netlist and model equal release 1.5's byte for byte.
+Its GDS and SPEF have the same sizes as release 1.5's and other hashes,
+which were not compared further. The read-back timed
+the models at SS against the sign-off runs' worst port slack: the cluster's
+model reads -5.3 ps against +1.3 ps (-6.6 ps) and the top's +52.4 ps
+against +23.3 ps (+29.1 ps), within the check's 50 ps. The budget view is
+not a hand-off view.
+
 Not checked
 ===========
 
@@ -156,3 +187,5 @@ Not checked
 - The port timing by interface in the integration datasheet was read in an
   sta session on route 20's sign-off database and SPEF by a command typed
   for this record, not by a committed script.
+- Not run in this build: ``make model``, and the ECO stage, which is not
+  part of ``make signoff``.

@@ -139,10 +139,13 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the ``func`` mode of route 20, read on its sign-off database
-and extraction. Where a group has two figures, the first is for the worst
-path from its inputs and the second for the worst path to its outputs.
-Every hold budget is 0 ps.
+each group in the ``func`` mode of route 20. The table is produced by
+``make port-timing`` (script ``scripts/port_timing.tcl``) on the sign-off
+run's database and extraction, with the Liberty views that its timing
+sessions read, setup at SS and hold at FF. Where a group has two figures,
+the first is for the worst path from its inputs and the second for the
+worst path to its outputs. Scan chain 26 is timed on ``axi_clk`` and the
+other chains on ``clk``. Every hold budget is 0 ps.
 
 ================== ====== =========== ============= ============== ==============
 Interface          Edge   Clock       Budget (ps)   Setup, SS (ps) Hold, FF (ps)
@@ -157,7 +160,6 @@ Load-store unit,   south  ``clk``     input 625     +23.3          +28.2
 load return
 Core reset and     north, ``clk``,    input 625,    +41.9 / +54.7  +38.1 / +100.0
 scan               south  ``axi_clk`` output 625
-                          (chain 26)
 AXI4-Lite          west   ``axi_clk`` input 1250,   +781.8 /       +4.3 / +59.0
                                       output 1250   +916.7
 ================== ====== =========== ============= ============== ==============

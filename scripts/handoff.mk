@@ -292,3 +292,32 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_SS.insertion \
 	    HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_exu) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	    $(HANDOFF_STA),clock clk has no clock tree path)
+
+# ============================================================================
+# Port timing
+# ============================================================================
+# The worst slack of each interface's ports on the top's sign-off database
+# and extraction, setup at SS and hold at FF, one corner a session. The
+# table goes under checks, since the manifest refuses any file in the
+# hand-off folder that is not a view.
+PORT_TIMING_SDC ?= constraints/exu.func.sdc
+PORT_TIMING_TCL := scripts/port_timing.tcl
+PORT_TIMING     := openroad -no_init -no_splash -threads 2 -exit $(PORT_TIMING_TCL)
+PORT_TIMING_OUT := $(HANDOFF_CHECKS)/port_timing.txt
+
+# $(call port_timing_session,CORNER)
+port_timing_session = PORT_TIMING_RUN=$(TOP_SIGNOFF) PORT_TIMING_SDC=$(PORT_TIMING_SDC) PORT_TIMING_CORNER=$(1) \
+                      PORT_TIMING_OUT=$(HANDOFF_WORK)/port_timing_$(1).figures $(PORT_TIMING) \
+                      > $(HANDOFF_LOGS)/port_timing_$(1).log 2>&1 || \
+                      { tail -3 $(HANDOFF_LOGS)/port_timing_$(1).log; exit 1; }
+
+.PHONY: port-timing
+
+port-timing:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
+	rm -f $(HANDOFF_WORK)/port_timing_SS.figures $(HANDOFF_WORK)/port_timing_FF.figures $(PORT_TIMING_OUT)
+	$(call port_timing_session,SS)
+	$(call port_timing_session,FF)
+	PORT_TIMING_SETUP=$(HANDOFF_WORK)/port_timing_SS.figures PORT_TIMING_HOLD=$(HANDOFF_WORK)/port_timing_FF.figures \
+	    $(PORT_TIMING) > $(PORT_TIMING_OUT).part || { cat $(PORT_TIMING_OUT).part; exit 1; }
+	mv $(PORT_TIMING_OUT).part $(PORT_TIMING_OUT) && cat $(PORT_TIMING_OUT)

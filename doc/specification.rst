@@ -1095,12 +1095,14 @@ ports keep theirs, because they carry no function in ``func``. Timed on
 release 1.5's routed top, the budget view showed each of the eight groups
 that missed their budgets at SS as negative slack at the cluster pins
 (``dispatch_index`` -43.2 ps, ``issue_index`` -26.1 ps, ``issue_ready``
--33.4 ps). At the inputs this is 7 to 22.5 ps more than the boundary check
-measures through the linked hierarchy, and at the outputs the same within
-0.4 ps. A likely part of the difference is that the view counts from the
-cluster's clock pin, where the top's setup check takes the early clock
-arrival, while the boundary check counts from the late arrival at the
-reference register.
+-33.4 ps), and at the outputs it agreed with the boundary check within
+0.4 ps. At the inputs the view reads 18 to 24 ps lower than the boundary
+check on release 1.6. The top captures on the view at the early arrival at
+the cluster's clock pin, 30.6 to 32.3 ps before the late arrival from which
+the budgets are counted, while the view's reference latency is 6.9 ps late,
+because the view's session picks the reference register before the
+parasitics are read. The top's repair therefore works to about 20 ps more
+than the budgets ask at the cluster inputs.
 
 The abstract covers M1 to M6 over the whole cluster, pins included. A via from
 M7 down to a pin can only land at that pin, so the top keeps M7 out of a

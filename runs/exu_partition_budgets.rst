@@ -572,3 +572,69 @@ At FF the nearest group is ``issue_index`` at 67.6 ps against its 50 ps
 budget (release 1.5: 72.8 ps). Hold at the top fell from +7.9 to +4.3 ps.
 Route 20 had neither the full sign-off run nor flat timing; the release
 build from a clean checkout at that commit runs both.
+
+Why the budget view reads lower than the boundary check
+=======================================================
+
+On release 1.6's databases (route 20, cluster run 17) five input groups
+were timed at SS in three sessions: the top on its sign-off database and
+SPEF with the budget view in place of the slow view, the cluster alone as
+``flow/exu_cluster/abstract.tcl`` times it, and the linked hierarchy opened
+as ``scripts/boundary_budgets.tcl`` opens it. Each group is taken at its
+worst pin in the boundary check, which is also its worst pin on the view.
+The view's setup slack lies 18.4 to 23.8 ps below the boundary check's
+margin (budget less arrival), where release 1.5 had shown 7 to 22.5 ps:
+
+==================== ======================================== ========= ============= ==========
+Group                Pin                                      View (ps) Boundary (ps) Difference
+==================== ======================================== ========= ============= ==========
+``issue_index``      ``g_cluster[2]`` ``issue_index[1]``      +5.4      +26.5         21.1
+``dispatch_index``   ``g_cluster[2]`` ``dispatch_index[0]``   +27.0     +45.3         18.4
+``load_data``        ``g_cluster[3]`` ``load_data[35]``       +6.1      +29.9         23.8
+``dispatch_payload`` ``g_cluster[2]`` ``dispatch_payload[1]`` +2.0      +21.6         19.6
+``load_next_tag``    ``g_cluster[0]`` ``load_next_tag[2]``    -6.3      +15.8         22.1
+==================== ======================================== ========= ============= ==========
+
+The difference splits into the terms below, which add up to it within
+0.001 ps for every group. A positive term makes the boundary check the more
+lenient of the two.
+
+=================================================== ====== ====== ====== ====== ======
+Term (ps)                                           issue  disp.  load   disp.  load
+                                                    index  index  data   payl.  next
+=================================================== ====== ====== ====== ====== ======
+Clock at the cluster's clock pin, late less early   30.6   30.6   32.3   30.6   32.3
+Reference latency of the view less the check's      -6.9   -6.9   -6.9   -6.9   -6.9
+Cluster clock tree, linked less alone               -0.9   -0.9   -1.3   -0.9   -1.3
+Launch reference of the top, port groups            -1.7   -1.7   0      -1.7   -1.7
+Top data path and last wire, view less linked       -0.1   -2.7   -0.3   -1.5   -0.3
+=================================================== ====== ====== ====== ====== ======
+
+The largest term is the derate on the capture clock. On the view the top
+captures at the early arrival (0.95) at the cluster's clock pin, and the
+boundary check counts from the late arrival (1.05) at the reference
+register. Between the ``clk`` port and the pin the spread is 7.6 ps at the
+port's driving cell and 23.0 or 24.7 ps along the trunk and branch buffers,
+more for the clusters at the north and south ends (0 and 3) than for the
+middle row (2). Clock reconvergence pessimism removal returns none of it,
+since launch and capture share only the ``clk`` port.
+
+The second term works the other way. ``abstract.tcl`` reads the
+constraints before the parasitics, so ``at_mean_arrival`` picks its
+register (``u_execute/u_alu/select_and``) on timing without wires. With
+the SPEF read that register's late latency is 277.6 ps, where the register
+nearest the mean lies at 270.7 to 270.8 ps. Every input setup value of the
+view carries the 277.6 ps, so the view is 6.9 ps lenient at every input.
+The smaller terms come from where the two measure. The view ends at the
+cluster's pin, while the boundary check ends at the first cell inside it,
+past 0.1 to 3.7 ps of the cluster's own wire. For groups launched at a top
+port, the top's reference register is a top register in the session with
+views, and a cluster register in the linked session, 1.7 ps later.
+
+The view could match the boundary check within about 1 to 3 ps. The
+reference latency would be taken after the SPEF is read, the top's
+late-less-early spread at the cluster pin (30.6 ps at the least, from an
+earlier route) would be taken off every input setup value, and each pin's
+wire to its first cell would be added to it. None of this is done. The
+release 1.6 figures are what the view gives today, pessimistic by 18 to
+24 ps in the top's repair.

@@ -379,3 +379,73 @@ of release 1.6 is built on run 17's views. The trial does not model the
 wire resistance between the new buffer and its loads, and the hold buffers
 are not tried in this way; both are left as they were.
 
+
+The stage on route 20, signed off
+=================================
+
+``make eco eco-final ECO_BLOCK=exu`` ran on a copy of route 20's routed
+database (release 1.6's top, whose DEF the working checkout's trial of
+route 20 equals), with release 1.6's top sign-off SPEFs, four threads,
+from 00:33 UTC. The timing session reads the top flow's views, so its setup
+at SS is against the cluster's budget view, where it found -6.9 ps; hold at
+FF was +4.3 ps, as in sign-off::
+
+    worst slack max -6.9
+    worst slack min 4.3
+    [INFO FLW-0940] ECO select: hold 4.3 ps, s_axi_wstrb[0] to u_regs/request_full$_DFF_P_/D
+    [INFO FLW-0943] ECO select: 2 loads of net26356 not moved, -15.7 ps of setup behind the trial buffer
+    [INFO FLW-0942] ECO select: 14 hold and 3 setup buffers, 20 sizes in .../changes.tcl
+
+Ten of the hold buffers sit on AXI4-Lite inputs into the register block,
+two on scan paths between spine registers, one on a register block path
+and one on ``issue_index[2]`` into cluster 0. The sizes took the repeaters
+of the load-return and scheduler buses up one or two drive strengths.
+
+The first form, with the 20 sizes, routed clean (608, 39, 7 and 0
+violations in 20 min, 17.8 GB at the peak) but lost setup. Its sign-off
+run read +5.5 ps at SS against route 20's +23.3 ps, on ``load_tag[10]``
+into ``g_cluster[0]``'s ``load_next_tag[10]``, which route 20 met by more
+than 33 ps. The editing session removes the wires of a resized cell's nets,
+and the router put them back with more than twice the resistance, on lower
+layers, where the global route had given them upper ones:
+
+================================ ================= =================
+Net on ``load_tag[10]`` (SS)     Route 20          First form
+================================ ================= =================
+``net26354``, from ``wire26356`` 1,769 ohm, 23 fF  4,299 ohm, 16 fF
+``net495``, from ``input496``    1,107 ohm, 14 fF  2,399 ohm, 13 fF
+================================ ================= =================
+
+The run also failed ``levels`` and ``record``, because no sign-off run of
+the cluster had judged the cluster's GDS in that checkout, so the clusters'
+power was not counted (16.9 mW against 104.85 mW recorded) and its IR drop
+and power are left out of the table below. That is a fault
+of the run's setting and not of the database, and it was not repeated.
+
+The second form took the buffers alone (``ECO_SIZE_COUNT=0``), as on the
+cluster. It added 17 cells, rerouted 67 nets (397, 29, 5 and 0 violations
+in 22 min) and, after a cluster sign-off run of run 17 in the same
+checkout, passed::
+
+    SIGNOFF PASS exu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of the two sign-off runs are compared below.
+
+============================ =============== =============== ===============
+Figure                       Route 20        ECO, sizes      ECO, buffers
+============================ =============== =============== ===============
+Buffers, hold / setup; sizes -               14 / 3; 20      14 / 3; 0
+Setup, func, SS              +23.3 ps        +5.5 ps         +23.3 ps
+Setup, func, TT / FF         +150.8 / +214.8 +144.3 / +213.8 +149.4 / +213.8
+Hold, func, FF               +4.3 ps         +15.7 ps        +15.6 ps
+Cells placed                 22,269          22,286          22,286
+Router violations            0               0               0
+DRC / LVS                    passed / passed passed / passed passed / passed
+Static IR drop, SS           0.96%           not counted     0.96%
+Power, SS                    104.85 mW       not counted     104.85 mW
+============================ =============== =============== ===============
+
+Sizing a repeater on a routed top therefore needs the new wire's layer kept
+or its resistance predicted, and the stage sizes nothing at the top until
+it does. Like the cluster's, the top's ECO database is a signed-off
+alternative and not the release's database.

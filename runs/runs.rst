@@ -95,6 +95,8 @@ ECO on run 17 (35)           exu_cluster  sign-off       -11.7      -11.7  +10.5
 global route 20 (top) (36)   exu          global route   +18.6      0      +43.5    0     -         -
 route 20 (top) (36)          exu          sign-off       +23.3      0      +4.3     0     0         -
 ECO on run 17, trial (37)    exu_cluster  sign-off       +2.7       0      +10.5    0     0         -
+ECO on route 20, sizes (38)  exu          sign-off       +5.5       0      +15.7    0     0         -
+ECO on route 20 (39)         exu          sign-off       +23.3      0      +15.6    0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -199,6 +201,13 @@ ECO on run 17, trial (37)    exu_cluster  sign-off       +2.7       0      +10.5
 (37) ``make eco eco-final`` with setup buffers tried before they are chosen
      (commit 7f9146c): 16 hold and 3 setup buffers on run 17's routed
      database, SIGNOFF PASS without ``--record``. Record of the ECO forms.
+(38) ``make eco eco-final ECO_BLOCK=exu`` on route 20's routed database
+     with 14 hold and 3 setup buffers and 20 sizes; the resized repeaters'
+     nets came back on lower layers. SIGNOFF FAIL on ``levels`` and
+     ``record`` alone, since no cluster run had judged the cluster's GDS in
+     that checkout. Record of the ECO forms.
+(39) The same with the buffers alone (``ECO_SIZE_COUNT=0``), SIGNOFF PASS
+     without ``--record``. Record of the ECO forms.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).

@@ -25,6 +25,11 @@ ECO_THREADS  := 4
 # sign-off SPEF finds every net of the routed database.
 ECO_SPEF     := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)))
 
+# Sizes are off unless asked for. On the top the editing session rerouted a
+# resized repeater's nets on lower layers at twice their resistance, and lost
+# 18 ps of setup that the timing session had not predicted.
+ECO_SIZE_COUNT ?= 0
+
 ECO_ABS      := $(abspath $(ECO_DIR))
 ECO_COPY     := $(ECO_ABS)/5_2_route_copy.odb
 ECO_CHANGES  := $(ECO_ABS)/changes.tcl
@@ -47,7 +52,8 @@ $(ECO_COPY): $(ECO_SOURCE)
 	cp $< $@
 
 $(ECO_CHANGES): $(ECO_COPY) flow/lib/eco_select.tcl | cells
-	$(call eco_session,eco_select,eco_select.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_CHANGES=$@ $(ECO_SPEF))
+	$(call eco_session,eco_select,eco_select.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_CHANGES=$@ \
+	    ECO_SIZE_COUNT=$(ECO_SIZE_COUNT) $(ECO_SPEF))
 
 $(ECO_ACCESS) $(ECO_VT) &: $(ECO_COPY) flow/lib/eco_access.tcl | cells
 	$(call eco_session,eco_access,eco_access.tcl,ECO_ODB_IN=$(ECO_COPY) ECO_ODB_OUT=$(ECO_ACCESS) ECO_VT=$(ECO_VT))

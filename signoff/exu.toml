@@ -10,10 +10,15 @@ patience = 4
 # axi_clk is clk divided by two from the same source, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow's results; an ECO's final database is signed off with
+# -D results=build/eco/exu/work/results/asap7/exu/base
+[vars]
+results = "build/flow/exu/results/asap7/exu/base"
+
 [files]
 synth = "build/flow/exu/results/asap7/exu/base/1_2_yosys.v"
-odb   = "build/flow/exu/results/asap7/exu/base/6_final.odb"
-gds   = "build/flow/exu/results/asap7/exu/base/6_final.gds"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_32x46"

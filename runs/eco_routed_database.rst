@@ -445,6 +445,21 @@ Static IR drop, SS           0.96%           not counted     0.96%
 Power, SS                    104.85 mW       not counted     104.85 mW
 ============================ =============== =============== ===============
 
+The project's hierarchy checks were run on the second form's sign-off run
+with cluster run 17's (``make boundary-budgets flat-timing-func-SS
+flat-timing-func-FF`` with ``TOP_SIGNOFF`` on that run) and passed::
+
+    PASS boundary budgets SS: 31 groups within their budgets
+    PASS boundary budgets FF: 31 groups within their budgets
+    PASS flat timing func SS: setup WNS 21.6 ps, TNS 0.0 ps, hold WNS 19.4 ps (limit 0 ps)
+    PASS flat timing func FF: setup WNS 198.3 ps, TNS 0.0 ps, hold WNS 12.2 ps (limit 0 ps)
+
+Through the hierarchy hold at FF rose from +4.3 to +12.2 ps. The hold
+buffer on ``issue_index[2]`` leaves that group at 763.6 ps against its
+790 ps budget at SS, as before, and ``load_data`` moved from 270.1 to
+273.9 ps against 300. The scan_shift mode, the clock tree and idle power
+were not run on it.
+
 Sizing a repeater on a routed top therefore needs the new wire's layer kept
 or its resistance predicted, and the stage sizes nothing at the top until
 it does. Like the cluster's, the top's ECO database is a signed-off

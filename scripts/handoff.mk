@@ -292,6 +292,9 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_SS.insertion \
 	    HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_exu) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	    $(HANDOFF_STA),clock clk has no clock tree path)
+	$(PYTHON) tests/cases/port_timing_port_dropped.py constraints/exu.func.sdc $(HANDOFF_CASES)/exu.func.sdc
+	$(call handoff_expect,$(MAKE) --no-print-directory port-timing PORT_TIMING_SDC=$(HANDOFF_CASES)/exu.func.sdc,\
+	    load_signed.* has no set_input_delay -max)
 
 # ============================================================================
 # Port timing

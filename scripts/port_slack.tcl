@@ -24,12 +24,8 @@ set session [file join $run timing func $corner sta.tcl]
 foreach file [list $session $run/layout/final.odb $run/parasitics/$corner.spef $::env(PORT_SLACK_SDC)] {
     if {![file readable $file]} { fail "no $file" }
 }
-set handle [open $session]
-set text [read $handle]
-close $handle
-set line [lindex [regexp -inline -line {^set ::so::libs \[list .*\]$} $text] 0]
-if {$line eq ""} { fail "no Liberty list in $session" }
-eval [string map {::so::libs libs} $line]
+source [file join [file dirname [info script]] signoff_libs.tcl]
+set libs [signoff_libs $session]
 
 suppress_message STA 1212
 foreach lib $libs { read_liberty $lib }

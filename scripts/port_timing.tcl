@@ -143,13 +143,8 @@ foreach file [list $session $run/layout/final.odb $spef $sdc $helper] {
     if {![file readable $file]} { fail "no $file" }
 }
 
-# The Liberty list of the sign-off run's own session, cluster views included
-set handle [open $session]
-set text [read $handle]
-close $handle
-set line [lindex [regexp -inline -line {^set ::so::libs \[list .*\]$} $text] 0]
-if {$line eq ""} { fail "no Liberty list in $session" }
-eval [string map {::so::libs libs} $line]
+source [file join [file dirname [info script]] signoff_libs.tcl]
+set libs [signoff_libs $session]
 if {![llength [lsearch -all -glob $libs */exu_cluster_*.lib]]} { fail "no exu_cluster view in the Liberty list of $session" }
 foreach lib $libs {
     if {![file readable $lib]} { fail "no $lib, read by $session" }

@@ -27,19 +27,18 @@ Every figure names the run that produced it. The runs are listed below.
 =================== ==========================================================
 Run                 Content
 =================== ==========================================================
-release 1.6         ``make release NUM_CORES=12`` at commit ed98f44 in a
-                    clean checkout, which made every run below in one run,
-                    the top's release run being repeated as stated below
+release 1.7         ``make release NUM_CORES=12`` at commit fe8c142 in a
+                    clean checkout, which made every run below in one run
+                    and repeated release 1.6 exactly
 cluster run 17      layout of ``exu_cluster`` and its sign-off run with
-                    ``--record``, SIGNOFF PASS, made again by release 1.6
-                    with the same result
+                    ``--record``, SIGNOFF PASS, made again by releases 1.6
+                    and 1.7 with the same result
 route 20            layout of ``exu`` on the views of cluster run 17, closed
                     against the cluster port budgets through the budget
                     view, and its sign-off run with ``--record``, SIGNOFF
                     PASS
 release runs        ``signoff run --release`` on the databases of cluster
-                    run 17 and route 20, SIGNOFF PASS for the cluster and
-                    the top's result as given below
+                    run 17 and route 20, SIGNOFF PASS at both levels
 hierarchy checks    ``make reset-check``, ``make scan-check``, ``make
                     flat-timing``, ``make boundary-budgets``, ``make
                     clock-tree`` and ``make idle-power`` on the final
@@ -55,13 +54,9 @@ is closed on it at SS, so that the top meets the cluster port budgets. The
 top's sign-off still uses the cluster's slow view.
 
 Both levels are signed off by the sign-off command. The recorded sign-off
-runs of cluster run 17 and route 20 end SIGNOFF PASS, and so does the
-cluster's release run. The top's release run was stopped by the kernel for
-lack of memory 270 s in (exit 137), while a separate ECO sign-off run, which
-is not part of the build, ran beside it. The top's release run was then run
-again on the same databases, and it ends SIGNOFF PASS.
-Every other step of the release passed. The boundary check passes at SS and
-FF in release 1.6. Section `Open Items and Estimates`_ lists the open items.
+runs of cluster run 17 and route 20 end SIGNOFF PASS, and so do the release
+runs of both levels. Every step of release 1.7 passed, and the boundary
+check passes at SS and FF. Section `Open Items and Estimates`_ lists the open items.
 
 
 Clocks
@@ -139,7 +134,8 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the ``func`` mode of route 20. The table is produced by
+each group in the ``func`` mode of route 20, from release 1.7's sign-off
+run. The table is produced by
 ``make port-timing`` (script ``scripts/port_timing.tcl``) on the sign-off
 run's database and extraction, with the Liberty views that its timing
 sessions read, setup at SS and hold at FF. Where a group has two figures,
@@ -400,7 +396,7 @@ Read-back
 ---------
 
 Each view is read back by a tool other than the one that wrote it. In the
-hand-off of release 1.6, KLayout found both layouts and both abstracts
+hand-off of release 1.7, KLayout found both layouts and both abstracts
 at the size and pin count of their databases (909 and 1,161 pins) and
 confirmed that ``exu.gds`` holds the cluster's 190 cells with the geometry of
 ``exu_cluster.gds``. sta linked the three netlists (46,075, 22,275 and
@@ -410,7 +406,7 @@ files, and read all four constraint files without a warning.
 The models were timed by sta at SS in a wrapper that places the block alone,
 with the level's ``func`` constraints, and compared with the worst setup
 slack on a port path of the level's sign-off run. The results of the
-hand-off of release 1.6 are listed below.
+hand-off of release 1.7 are listed below.
 
 =============== ============ ============ =========== ============
 Model           Model (ps)   Sign-off     Difference  Inputs with
@@ -426,7 +422,7 @@ loses the 5% derate on the block's own part of it, and the model is written
 from ideal edges, where sign-off drives every port, the clocks too, from a
 ``BUFx2_ASAP7_75t_R``. On release 1.1's top the ten worst ports at sign-off
 were all inputs, and the model read 42.0 to 54.3 ps above sign-off on them.
-That port-by-port comparison was not repeated on release 1.5 or 1.6. The
+That port-by-port comparison was not repeated on releases 1.5 to 1.7. The
 cluster's model is the flow's view, which carries the derated setup values.
 The check compares the worst slacks alone and allows 50 ps, so it passes on
 the top although single inputs can differ by more. The chip should therefore time
@@ -441,24 +437,26 @@ their own models, and no model covers ``scan_shift``.
 Open Items and Estimates
 ========================
 
-The items below are open in release 1.6 and in the project's own checks.
+The items below are open in release 1.7 and in the project's own checks.
 Each is listed with its figure and run.
 
 ======================== ================================================ ==================
 Item                     Figure                                           Run
 ======================== ================================================ ==================
-ECO stage                ``make eco`` adds buffers to a copy of a routed  ECO run on
-                         database but is not part of the flow. On         cluster run 17,
-                         cluster run 17 an ECO with 16 hold and 3 setup   route 20
+ECO stage                ``make eco`` adds buffers to a copy of a routed  ECO runs on
+                         database but is not part of the flow. On         cluster run 17
+                         cluster run 17 an ECO with 16 hold and 3 setup   and on route 20
                          buffers routed clean, and its database gave
                          SIGNOFF PASS with +2.7 ps of setup at SS and
-                         +10.5 ps of hold at FF. The setup buffers are
-                         now tried in the timing session before they
-                         are chosen. Release 1.6's top is built on
-                         cluster run 17 itself, not on the ECO
-                         database. After detailed routing, timing is
-                         repaired only by Vt swaps chosen on extracted
-                         wiring, 89 in the cluster and none in the top.
+                         +10.5 ps of hold at FF. On route 20 one with
+                         14 hold and 3 setup buffers gave SIGNOFF PASS
+                         with +23.3 ps and +15.6 ps, and flat hold at
+                         FF of +12.2 ps. Release 1.7 is built on
+                         cluster run 17 and route 20 themselves, not on
+                         the ECO databases. After detailed routing,
+                         timing is repaired only by Vt swaps chosen on
+                         extracted wiring, 89 in the cluster and none
+                         in the top.
 Merged GDS               the standard cells used by both levels hold      hand-off,
                          each shape twice in ``exu.gds``, 20,368 shapes   route 20
                          in all, as the merge added the cluster's copies
@@ -466,7 +464,7 @@ Merged GDS               the standard cells used by both levels hold      hand-o
                          on this GDS in route 20.
 ======================== ================================================ ==================
 
-The partition budgets are no longer an open item. In release 1.6 the
+The partition budgets are no longer an open item. In release 1.7 the
 boundary check passes at SS and FF, and every port group of the clusters
 that is timed in ``func`` is within its budget (``make boundary-budgets``,
 hierarchy checks). The ``scan_en`` and ``scan_out`` groups are not counted

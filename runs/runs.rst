@@ -197,7 +197,9 @@ ECO on route 20 (39)         exu          sign-off       +23.3      0      +15.6
      and sign-off ran only its slack and parasitics checks. Record of the
      cluster port budgets. Release 1.6 built the same layout, with the same
      DEF, on its own cluster run 17, and its full sign-off run gave the
-     same slack (record of release 1.6).
+     same slack (record of release 1.6). Release 1.7 built both layouts
+     again with the same views and DEF, and the same sign-off figures
+     (record of release 1.7).
 (37) ``make eco eco-final`` with setup buffers tried before they are chosen
      (commit 7f9146c): 16 hold and 3 setup buffers on run 17's routed
      database, SIGNOFF PASS without ``--record``. Record of the ECO forms.
@@ -244,3 +246,4 @@ The records of the runs that decided something:
 - `Release 1.4 build from a clean checkout <release_1_4.rst>`_
 - `Release 1.5 build from a clean checkout <release_1_5.rst>`_
 - `Release 1.6 build from a clean checkout <release_1_6.rst>`_
+- `Release 1.7 build from a clean checkout <release_1_7.rst>`_

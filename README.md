@@ -11,8 +11,8 @@ The block is built on ASAP7 at 800 MHz with the yield-approved cell list.
 
 ![exu routed](doc/images/exu_6_final.png)
 
-The picture shows the routed top of release 1.6 (route 20), drawn by `make
-picture`: the six clusters (green) in two columns, with the east column
+The picture shows the routed top of release 1.6 (route 20), whose layout
+release 1.7 repeats, drawn by `make picture`: the six clusters (green) in two columns, with the east column
 mirrored, and the spine between them holding the register block (cyan), the
 three copies of the spine registers (red), one beside each cluster row, and
 the load path (orange) at the south end. The routed cluster is in
@@ -28,42 +28,45 @@ red for the run's worst, in
 
 ## Status
 
-Release 1.6, commit ed98f44, was built by `make release` in a fresh clone
+Release 1.7, commit fe8c142, was built by `make release` in a fresh clone
 whose `build/` started empty (record in
-[runs/release_1_6.rst](runs/release_1_6.rst)). Both levels give SIGNOFF
-PASS in the runs that recorded `runs/signoff.csv`, and every project script
-passes, the boundary check at SS and FF included. The design is therefore
-signed off as a whole at this commit. The cluster's release run passed in
-the build. The top's release run was killed by the kernel for lack of
-memory while a separate ECO sign-off run shared the machine, and run again
-on the same databases it ends SIGNOFF PASS. The build took 13,419 s. The cluster
-layout is cluster run 17 again and the top layout is route 20. Row
-`partition_budgets` has left `signoff/pending`, which now holds no row.
+[runs/release_1_7.rst](runs/release_1_7.rst)). Every step of the build
+passed in that one run: both levels give SIGNOFF PASS in the runs that
+recorded `runs/signoff.csv` and in their release runs, and every project
+script passes, the boundary check at SS and FF included. The design is
+therefore signed off as a whole at this commit. The build took 13,409 s. It
+repeats release 1.6 exactly: the cluster layout is cluster run 17, the top
+layout is route 20, and every figure is release 1.6's. `signoff/pending`
+holds no row.
 
 - `exu_cluster`: setup +1.3 ps at SS and hold +2.9 ps at FF against the
   per-port budgets, router, DRC and LVS clean.
 - `exu`: setup +23.3 ps at SS and hold +4.3 ps at FF, router, DRC and LVS
   clean.
-- The top's flow now closes against the cluster port budgets. It times the
+- The top's flow closes against the cluster port budgets. It times the
   slow corner on a budget view of the cluster, in which every input sits at
   its budget and every output that does not feed a peer cluster is driven
   at its budget, while sign-off keeps the slow view (specification, cluster
-  views). Route 19 of release 1.5 had missed eight groups at SS, because
-  the top was closed against what the cluster's views take. In route 20
-  the nearest groups are `load_next_tag` at 939.2 ps against 955,
-  `dispatch_payload` 903.4 against 925 and `issue_index` 763.5 against
-  790 ([budget record](runs/exu_partition_budgets.rst)).
+  views). The nearest groups of the boundary check are `load_next_tag` at
+  939.2 ps against 955, `dispatch_payload` 903.4 against 925 and
+  `issue_index` 763.5 against 790
+  ([budget record](runs/exu_partition_budgets.rst)).
 - Flat timing through the linked hierarchy passes in both modes at SS and
   FF, with +21.7 ps of setup at SS and +4.3 ps of hold at FF.
 - The clock tree check, idle power, the reset and scan shift simulations,
   the cell list, the cluster's floorplan check and the hand-off views with
   their read-back all pass.
+- The ECO stage (`make eco`) is signed off at both levels on copies of the
+  released layouts, outside the release: on cluster run 17 it gives +2.7 ps
+  of setup at SS and +10.5 ps of hold at FF, and on route 20 +23.3 ps and
+  +15.6 ps, with flat hold at FF raised from +4.3 to +12.2 ps
+  ([ECO record](runs/eco_routed_database.rst)).
 - RTL freeze is declared at commit df512c3. Two RTL changes followed it,
   each with its record: 58f7e8e (the parity check from the operand register)
   and a4ea0f2 (the spine registers in three copies, one per cluster row).
 
 The targets against the measured figures are listed below. Every figure
-comes from release 1.6 at commit ed98f44: its sign-off runs (cluster run 17
+comes from release 1.7 at commit fe8c142: its sign-off runs (cluster run 17
 and route 20), its hierarchy checks and its hand-off step.
 
 | Target | Limit | Measured | Run |
@@ -104,7 +107,7 @@ ENTRIES stays at 48, the bottom of the allowed range, and about 39,600 cells
 is the corrected planned size of the cluster (see the synthesis record).
 The bench runs, mutants and coverage are run by `signoff` in CI on every
 landing. `runs/signoff.csv` holds the figures that the sign-off runs of
-release 1.6 recorded.
+release 1.7 recorded, equal to release 1.6's.
 
 ## What is open
 
@@ -114,10 +117,14 @@ own terms:
 - Setup at SS passes with little margin in the cluster (+1.3 ps). The top
   has +23.3 ps, and the boundary check's nearest group is `load_next_tag`,
   15.8 ps inside its budget.
-- The budget view reads 7 to 22.5 ps more pessimistic at the cluster inputs
-  than the boundary check through the linked hierarchy (measured on
-  release 1.5's top), so the top's flow closes with that much margin to
-  spare. The cause has not been shown.
+- The budget view reads 18 to 24 ps lower than the boundary check at the
+  cluster inputs (release 1.6's databases), so the top's repair works to
+  about 20 ps more than the budgets ask. The view's setup check captures
+  at the early clock arrival at the cluster's clock pin, 30.6 to 32.3 ps
+  before the late arrival from which the budgets are counted, and the
+  view's reference latency is 6.9 ps late, because `abstract.tcl` picks
+  its reference register before the SPEF is read. The view is not
+  corrected yet ([budget record](runs/exu_partition_budgets.rst)).
 - The pending-tag budgets are not consistent with the wire between the
   clusters: a pending output may be driven as late as 450 ps and its peer
   input must be reached by 700 ps, which leaves 250 ps, where route 19 of
@@ -125,18 +132,18 @@ own terms:
   drive those outputs about 200 ps early. The budget view therefore keeps
   the real delay on the result and pending outputs.
 - The top's slew repair at global route still costs about 36 s of
-  incremental global routing per buffer (33 buffers, 1,198 s in release
-  1.6).
+  incremental global routing per buffer (33 buffers, 1,198 s in releases
+  1.6 and 1.7).
 - The ECO stage that adds cells to a routed database (`make eco`, three
   sessions on a copy of a level's routed database, `ECO_BLOCK=exu_cluster`
-  or `exu`) is not part of the flow. Its timing session now inserts each
-  setup buffer on trial and keeps it only if every pin behind it keeps its
-  setup margin. On cluster run 17, with 16 hold and 3 setup buffers, it
-  routed clean, and its database gives SIGNOFF PASS with +2.7 ps of setup
-  at SS and +10.5 ps of hold at FF
-  ([record](runs/eco_routed_database.rst)). The release's top is built on
-  cluster run 17 itself. Setup and hold are repaired before detailed
-  routing and by Vt swaps chosen on extracted wiring after it.
+  or `exu`) is not part of `make signoff`. It is signed off at both levels
+  on copies of the released layouts (see Status), with buffers alone: a
+  form that also resized repeaters on the top lost 18 ps of setup, because
+  the resized repeaters' nets were routed again on lower layers at twice
+  their resistance ([record](runs/eco_routed_database.rst)). The cluster's
+  ECO took about 2.3 h on four threads and the top's about 35 min, before
+  their sign-off runs, and neither is in the release build yet. Setup and hold are repaired before
+  detailed routing and by Vt swaps chosen on extracted wiring after it.
 - The top-level bench catches the cluster mutant `|load_next_valid` stuck
   at 1 on a second `exu_cluster` that it drives at its own ports, since no
   `exu` port shows it: every load write at the top is announced a cycle
@@ -179,6 +186,7 @@ a69a12c with an empty `HOME`. Other targets:
 | `make flat-timing`, `make clock-tree`, `make idle-power` | flat timing, clock insertion and skew through the hierarchy, idle power ratio |
 | `make boundary-budgets` | every cluster port group's arrival through the linked hierarchy against its budget, at SS and FF |
 | `make eco` | the buffer ECO on a copy of a level's routed database (`ECO_BLOCK=exu_cluster` or `exu`), three sessions; not part of the flow, see the ECO record |
+| `make port-timing` | the worst slack of the top's ports by interface, setup at SS and hold at FF, on the top's sign-off run, as the integration datasheet gives it |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, cell list) in `build/handoff`, each read back by a second tool |
 | `make model` | the Murphi runs of the interlock and bypass |
 | `make check-cases`, `make check-sim-cases`, `make check-hierarchy-cases` | each of the project's own checks failing on its bad input |

@@ -172,8 +172,8 @@ It places `exu_cluster` through global placement with its gate checks and the
 floorplan check, runs `signoff` on both levels for the lock, design, bench,
 mutants and coverage, runs the top-level bench's reset cases on the RTL and
 on two patched copies that it must catch (`make reset-cases`), synthesizes
-the top and runs `signoff --early` on each level. It took 569 s on commit
-a69a12c with an empty `HOME`. Other targets:
+the top and runs `signoff --early` on each level. It took 648 s on commit
+a830218 with an empty `HOME`, while a release build shared the machine. Other targets:
 
 | Command | Does |
 |---|---|

@@ -138,8 +138,8 @@ if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
 set side   [expr {$corner eq "SS" ? "max" : "min"}]
 set session $run/timing/func/$corner/sta.tcl
 set spef    $run/parasitics/$corner.spef
-set helper  /opt/signoff/sdc.tcl
-foreach file [list $session $run/layout/final.odb $spef $sdc $helper] {
+set sdc_procedures /opt/signoff/sdc.tcl
+foreach file [list $session $run/layout/final.odb $spef $sdc $sdc_procedures] {
     if {![file readable $file]} { fail "no $file" }
 }
 
@@ -162,7 +162,7 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 
-source $helper
+source $sdc_procedures
 set ::clock_tree_built 1
 read_sdc $sdc
 sta::set_analysis_type_cmd on_chip_variation

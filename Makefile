@@ -85,7 +85,9 @@ final: route
 # openroad session of its own from the routed database and its SPEF: with
 # several corners loaded, every view would take the slow clock-to-output.
 # The constraints lose set_driving_cell, which write_timing_model would
-# otherwise count into every arc. The top reads these views.
+# otherwise count into every arc, and the case analysis that holds scan_en
+# at 0, so that the views carry scan_en's setup and hold values for the
+# top's scan_shift timing. The top reads these views.
 VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_SDC     := $(VIEW_DIR)/exu_cluster.abstract.sdc
 VIEW_ODB     := $(abspath $(BUILD_DIR)/exu_cluster/results/asap7/exu_cluster/base/6_final.odb)
@@ -97,8 +99,8 @@ views: $(VIEW_DIR)/exu_cluster.lef $(VIEW_DIR)/exu_cluster_slow.lib $(VIEW_DIR)/
 
 $(VIEW_SDC): constraints/exu_cluster.func.sdc
 	mkdir -p $(VIEW_DIR)
-	grep -v '^\s*set_driving_cell\b' $< > $@
-	! grep -q 'set_driving_cell' $@
+	grep -v -e '^\s*set_driving_cell\b' -e '^\s*set_case_analysis .*scan_en' $< > $@
+	! grep -q -e 'set_driving_cell' -e 'set_case_analysis' $@
 
 $(VIEW_DIR)/exu_cluster.lef: $(VIEW_ODB) flow/exu_cluster/abstract.tcl
 	mkdir -p $(VIEW_DIR)

@@ -38,8 +38,8 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 # Mode
 # ============================================================================
-# Functional operation holds scan_en low. Shift paths and the clock gates'
-# test enables are timed in scan_shift, at 10 ns.
+# Functional operation holds scan_en low. scan_en itself, the shift paths
+# and the clock gates' test enables are timed in scan_shift, at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================

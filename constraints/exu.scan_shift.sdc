@@ -18,8 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift holds scan_en high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed in this mode from its port to the SE pin of every scan
+# flop and clock gate, at the top and through the clusters' timing views, for
+# the shift paths and for the functional paths that the capture cycle takes,
+# so no case analysis holds it.
 
 # ============================================================================
 # Port electrical environment

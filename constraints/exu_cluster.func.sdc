@@ -15,6 +15,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ============================================================================
+# Mode
+# ============================================================================
+# Functional operation holds scan_en low, as the top's functional constraints
+# do. scan_en is timed in scan_shift, against its budget there. The cluster's
+# timing views are written from these constraints without this line
+# (Makefile, VIEW_SDC), so that they carry the scan_en pin's setup and hold
+# values into the top's scan_shift timing.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
 # Port electrical environment
 # ============================================================================
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -88,7 +98,9 @@ set_input_delay  {*}$outside -max 520 [get_ports {debug_tag}]
 set_input_delay  {*}$outside -max 520 [get_ports {parity_inject}]
 set_output_delay {*}$outside -max 800 [get_ports {debug_done debug_data debug_parity_error parity_error_valid parity_error_tag}]
 
-# scan ports, half the period as at the top
+# scan ports, half the period as at the top. scan_en's delays count only in
+# the timing views, where its case analysis is dropped; their setup and hold
+# values do not depend on them.
 set_input_delay  {*}$outside -max 625 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 625 [get_ports {scan_out}]
 

@@ -17,8 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift holds scan_en high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed in this mode from the cluster pin to the SE pin of every
+# scan flop and clock gate, both for the shift paths and for the functional
+# paths that the capture cycle takes, so no case analysis holds it.
 
 # ============================================================================
 # Port electrical environment
@@ -47,6 +48,11 @@ set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
+
+# scan_en: the top's port takes half the shift period and the top's wiring
+# up to a quarter more, so the cluster has the last quarter of the period
+# to every SE pin and clock gate test enable.
+set_input_delay  {*}$outside -max 7500 [get_ports {scan_en}]
 
 # hold: the top's earliest arrivals, which its wiring sets in every mode,
 # as in the functional constraints

@@ -478,8 +478,9 @@ C10
 There is no cancel input. A squashed operation or load still writes, so its
 tag must not be reused before that write. The bound for another cluster in
 C10 is one cycle tighter than the bypass alone needs, because the interlock
-compares tags only. A reader of the old value that enters R in cycle z+1 is
-compared with Z's dest while Z is in P, and is held.
+compares tags only. A reader of the old value accepted at edge z, which
+enters R in cycle z+1, is compared with Z's dest while both are in P, and is
+held.
 
 Under C1 to C10 every hold is predicted from the issue record. Cluster c holds
 in cycle k exactly when the operation that it accepted at edge k-1 is
@@ -496,7 +497,8 @@ C1       unknown index or payload, outside the contract
 C2, C3   the payload macro returns an unknown word, so the operation executed
          is unknown
 C4       Y reads the value from before X's result
-C5, C6   Y is held until X's result can reach it, so data stays correct. The
+C5, C6   Y is held until X's result can reach it, so data stays correct
+         while C9 and C10 hold in the cycles that the block really shows. The
          hold is not predicted and the latency grows by one cycle per extra
          hold.
 C7       Y reads the value from before the load, because loads have no
@@ -505,9 +507,17 @@ C8       the tag is treated like tag 0: never written, never matched, reads
          zero with zero parity
 C9       in a cycle in which two write buses carry t into one copy, that
          entry takes the bitwise OR of both data words and of both parity
-         bits, and write-through and bypass pass the OR
-C10      Y may take Z's value. A Y in another cluster that reaches R in cycle
-         z+1 is held twice by Z's dest and takes Z's value from its spine bus.
+         bits, and write-through and bypass pass the OR. A new producer of t
+         right behind the old one in a cluster's P and R stages can keep a
+         reader held as if it were the old one, for at most 63 consecutive
+         cycles.
+C10      Y may take Z's value. A Y in another cluster accepted at edge z
+         reaches R in cycle z+1, is held twice by Z's dest and takes Z's
+         value from its spine bus. A Z accepted after Y never holds Y
+         (specification, registered interlock). Two operations accepted at the same edge in different
+         clusters that each read the old value of the other's dest hold each
+         other for 63 cycles, the interlock's hold limit, and then both take
+         the old values.
 ======== ====================================================================
 
 The OR of C9 stays in the copy that took both writes until t is written

@@ -240,6 +240,32 @@ payload store's destination copy (section `Payload store`_). These two sets are
 exactly the peers' operations that will sit in P, R or E in cycle k, whatever
 their own holds do, so the check is exact.
 
+A match counts only against a peer operation that was already in that peer's
+P or R stage in the held operation's own first cycle in P, so against one
+accepted at the same edge or earlier. For each source and each peer the
+cluster keeps a flag, set in the operation's first cycle in P when that peer's
+``pending_r_tag`` or ``pending_p_tag`` matches the source, and cleared in the
+first cycle in which neither matches any more. The flags follow the operation
+from P into R. A peer operation accepted later can only be a new producer of a
+tag whose old value the operation reads, which breaks rule C10 in the cycles
+that the block shows, and it never holds the operation.
+
+Under the scheduler rules, with C9 and C10 counted from the cycles that the
+block really shows, every match is with the source's real producer, and the
+tags identify that producer exactly, so every hold ends once the source's
+producers have left R, and a chain of holds ends at its oldest operation.
+Under the rules as the scheduler counts them, from acceptance edges, no
+operation ever matches a peer operation accepted after it, so the flags
+change no hold. Two operations accepted at the same edge in different
+clusters that each read the old value of the other's dest (C10 broken), or a
+new producer of a tag right behind the old one in a peer's P and R stages (C9
+broken), can wait on each other. The interlock therefore clears the hold after
+63 consecutive held cycles. A schedule that keeps C9 and C10 in the cycles
+that the block shows does not reach that limit: each hold waits for an
+operation accepted no later than the held one that is still in a peer's P or
+R stage, at most eleven such operations are in flight when an operation is
+accepted, and each adds at most three cycles.
+
 When an operation in R is not held in cycle k, each of its remote producers is
 in W or later in cycle k. A producer in W has its tag on ``peer_result_tag``,
 and the bypass select takes its spine bus in cycle k+1. A producer in S is
@@ -328,8 +354,9 @@ Under these rules no operation is held twice and none is delayed by more than
 one cycle, so every result reaches ``result_*`` at most five cycles after its
 issue. ``issue_hold`` and ``wakeup_*`` confirm the scheduler's prediction. A
 scheduler that breaks the cross-cluster rules still gets correct data from the
-interlock, with a longer latency. Breaking the payload, load or tag reuse rules
-gives wrong or unknown data.
+interlock, with a longer latency, as long as the tag reuse rules hold in the
+cycles that the block really shows. Breaking the payload, load or tag reuse
+rules gives wrong or unknown data. No schedule holds a cluster for ever.
 
 
 Operations and Payload

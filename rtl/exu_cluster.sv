@@ -240,6 +240,7 @@ module exu_cluster
   // ------------------------------------------------------------------ read stage
   logic [1:0][TAG_BITS-1:0]          next_tag;
   logic [1:0]                        next_live;
+  logic [1:0]                        p_live;
   logic [TAG_BITS-1:0]               r_dest;
   logic                              r_dest_live;
   opcode_t                           r_opcode;
@@ -262,6 +263,7 @@ module exu_cluster
     .debug_tag        (debug_tag),
     .next_tag         (next_tag),
     .next_live        (next_live),
+    .p_live           (p_live),
     .r_valid          (r_valid),
     .r_debug          (r_debug),
     .r_dest           (r_dest),
@@ -288,10 +290,14 @@ module exu_cluster
 
   // ------------------------------------------------------------------ interlock
   exu_interlock u_interlock (
-    .clk                  (cluster_clk),
+    .clk                  (clk),
+    .cluster_clk          (cluster_clk),
     .rst_n                (core_rst_n),
     .next_tag             (next_tag),
     .next_live            (next_live),
+    .p_tag                ({p_payload.src2, p_payload.src1}),
+    .p_live               (p_live),
+    .accept               (accept),
     .peer_pending_r_valid (peer_pending_r_valid),
     .peer_pending_r_tag   (peer_pending_r_tag),
     .peer_pending_p_valid (peer_pending_p_valid),

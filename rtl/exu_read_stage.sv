@@ -18,9 +18,10 @@ module exu_read_stage
   input  payload_t                               p_payload,
   input  logic [TAG_BITS-1:0]                    debug_tag,
 
-  // operation in R next cycle, for the interlock
+  // operation in R next cycle and P operation's sources, for the interlock
   output logic [1:0][TAG_BITS-1:0]               next_tag,
   output logic [1:0]                             next_live,
+  output logic [1:0]                             p_live,
 
   // R stage
   output logic                                   r_valid,
@@ -58,8 +59,6 @@ module exu_read_stage
   // ------------------------------------------------------------------ P decode
   // A source takes part in reads, matches and the interlock only when the
   // operation is valid, the operand is used and its tag is live.
-  logic [1:0] p_live;
-
   assign p_live[0] = p_valid & uses_src1(p_payload) & tag_live(p_payload.src1);
   assign p_live[1] = p_valid & uses_src2(p_payload) & tag_live(p_payload.src2);
 

@@ -57,7 +57,8 @@ top-cells:
 # Views of the cluster database, one openroad session for each view, because
 # a session with several corners loaded gives every view the slow corner's
 # clock-to-output. The constraints lose set_driving_cell, which
-# write_timing_model would otherwise count into every arc. With CLUSTER_VIEWS
+# write_timing_model would otherwise count into every arc, and the case
+# analysis that holds scan_en at 0, as in the Makefile's views. With CLUSTER_VIEWS
 # set, finished views are copied from that folder instead.
 abstract: $(ABSTRACT_VIEWS)
 
@@ -72,8 +73,8 @@ $(ABSTRACT_DIR)/%: $(CLUSTER_VIEWS)/%
 else
 $(ABSTRACT_SDC): constraints/exu_cluster.func.sdc
 	mkdir -p $(ABSTRACT_DIR)
-	grep -v '^\s*set_driving_cell\b' $< > $@
-	! grep -q 'set_driving_cell' $@
+	grep -v -e '^\s*set_driving_cell\b' -e '^\s*set_case_analysis .*scan_en' $< > $@
+	! grep -q -e 'set_driving_cell' -e 'set_case_analysis' $@
 
 $(ABSTRACT_DIR)/exu_cluster.lef: $(CLUSTER_ODB) flow/exu_cluster/abstract.tcl | top-cells
 	$(ORFS_ABSTRACT) run RUN_SCRIPT=$(abspath flow/exu_cluster/abstract.tcl) \

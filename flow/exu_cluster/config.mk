@@ -59,8 +59,9 @@ endif
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is sized in setup.tcl from the scan netlist's area.
+# The outline is set in setup.tcl, at the width fixed at RTL freeze.
 export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_WIDTH       = 78.84
 export FLOORPLAN_ASPECT      = 2
 export FLOORPLAN_MARGIN      = 1.08
 

@@ -16,8 +16,10 @@ scan_swap_flops scan_en
 # ============================================================================
 # Outline
 # ============================================================================
-# Height is twice the width, the core is the outline less a margin of four
-# rows, and cells and macro fill 46% of the core.
+# The outline was fixed at RTL freeze, at the width whose 2:1 outline gave
+# 46% utilization of the core (the outline less a margin of four rows). Later
+# RTL keeps it, so the top's floorplan and channels stay as they are, and the
+# floorplan check holds the utilization to its range.
 set block  [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set area   0.0
@@ -26,25 +28,14 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect      $::env(FLOORPLAN_ASPECT)
-set margin      $::env(FLOORPLAN_MARGIN)
-set core_area   [expr {$area / $utilization}]
-
-# solve (w - 2m)(aspect w - 2m) = core area for the outline width w
-set a [expr {$aspect}]
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# width on the 0.27 um row pitch, so that both sides land on the site grid
-set pitch  0.27
-set width  [expr {ceil($width / $pitch) * $pitch}]
-set height [expr {$aspect * $width}]
+set width  $::env(FLOORPLAN_WIDTH)
+set height [expr {$::env(FLOORPLAN_ASPECT) * $width}]
+set margin $::env(FLOORPLAN_MARGIN)
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-utl::info FLW 903 [format "Cell and macro area %.1f um2, outline %.3f x %.3f um, core %s" \
-    $area $width $height $::env(CORE_AREA)]
+utl::info FLW 903 [format "Cell and macro area %.1f um2 (%.1f%% of the core), outline %.3f x %.3f um, core %s" \
+    $area [expr {100.0 * $area / $core_area}] $width $height $::env(CORE_AREA)]

@@ -9,6 +9,16 @@ source $::env(FLOW_LIB_DIR)/scan.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
+# Scan enable
+# ============================================================================
+# The functional constraints hold scan_en at 0, and repair_design and
+# repair_timing leave a net under case analysis alone, which left the port
+# driving all 3,805 SE pins through one wire. The case analysis is dropped
+# here, so that every later stage, which reads the constraints this stage
+# writes, buffers the net and times it from its 625 ps functional arrival.
+unset_case_analysis [get_ports scan_en]
+
+# ============================================================================
 # Scan flops
 # ============================================================================
 scan_swap_flops scan_en

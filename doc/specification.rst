@@ -521,8 +521,11 @@ ports with the same waveform origin, so paths between them are timed as
 synchronous single-cycle paths. No clock is asynchronous. Pulses from the AXI
 domain to the core cross as toggles so that they act once.
 
-There are two modes. In ``func`` both clocks run at their rates. In
-``scan_shift`` both clocks run at 10 ns and ``scan_en`` is 1 by case analysis.
+There are two modes. In ``func`` both clocks run at their rates, and case
+analysis holds ``scan_en`` at 0 at both levels. In ``scan_shift`` both clocks
+run at 10 ns and no case analysis holds ``scan_en``, so it is timed from its
+port to the SE pin of every scan flop and clock gate, at the top and in each
+cluster.
 
 Core reset
 ----------
@@ -640,8 +643,11 @@ Scan is full. Each cluster has four chains, and the top has two chains on
 clock domains. Cluster c uses ``scan_in`` and ``scan_out`` bits [c*4 +: 4], the
 top's ``clk`` chains are bits 24 and 25 and the ``axi_clk`` chain is bit 26.
 The RTL ties ``scan_out`` to zero, and the flow stitches the chains. Every clock
-gate is an ICG cell whose SE pin is ``scan_en``, so every gate is open during
-shift.
+gate is an ICG cell whose SE pin is driven by ``scan_en``, as is the SE pin of
+every scan flop, so every gate is open during shift. ``scan_en`` is timed to
+all of these pins in ``scan_shift``, with an input delay of 5,000 ps at the
+top's port and a budget of 7,500 ps at the cluster pins (section `Cluster port
+budgets`_).
 
 
 Clock Gating and Power
@@ -920,7 +926,8 @@ Each cluster port budget gives the latest and the earliest time at which the
 top delivers an input, and the time by which the cluster must drive an output.
 Input delays count from the mean clock arrival at the cluster's registers, and
 an output delay is 1250 ps less the time by which the cluster must drive its
-pin. Every port has 5000 ps in ``scan_shift``.
+pin. In ``scan_shift`` every port has 5000 ps, except ``scan_en`` at the
+cluster pins, which has 7500 ps.
 
 The first budgets followed from the top port budgets plus a wire allowance
 for each group (200 ps to the issue group, 250 ps between peers, 200 ps from
@@ -1037,8 +1044,10 @@ delay stays at 20 ps.
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``debug_*``, ``parity_error_*``  | output | pin by 450    |                | at most 408.8 / at least 566.7 |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
-| ``scan_en``, ``scan_in``,        | both   | 625           | 0              | timed in ``scan_shift``        |
-| ``scan_out``                     |        |               |                |                                |
+| ``scan_en``                      | input  | 7500 in       | 0 in           | timed in ``scan_shift`` only,  |
+|                                  |        | ``scan_shift``| ``scan_shift`` | held at 0 in ``func``          |
++----------------------------------+--------+---------------+----------------+--------------------------------+
+| ``scan_in``, ``scan_out``        | both   | 625           | 0              | no function in ``func``        |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 
 An output's budget is the time by which the cluster drives its pin; its
@@ -1049,11 +1058,27 @@ the net that also feeds the bypass into the ALU. The load data and spine
 data reach the ALU through the bypass in E, the cluster's longest path, so
 the cluster takes no more than about 320 ps on them, and the top's load
 registers are held at about 150 um from the south edge by the load input
-path below. The top's ``func`` mode holds ``scan_en`` at 0, so the scan
-ports carry no function there and are timed in ``scan_shift``. The top's
-flow closes against these budgets through the cluster's budget view
-(section `Cluster views`_), and the boundary check measures every group
-through the linked hierarchy on every build.
+path below. Both levels' ``func`` constraints hold ``scan_en`` at 0, so the
+scan ports carry no function there, and the boundary check does not count
+them in ``func``.
+
+In ``scan_shift`` the top's ``scan_en`` port has an input delay of 5,000 ps,
+half the shift period, and the top's wiring to the cluster pins may take up
+to 2,500 ps more. The cluster therefore has the last quarter of the period,
+from its 7,500 ps budget to every SE pin of its scan flops and clock gates,
+and its earliest budget is 0 ps. The boundary check counts ``scan_en`` in
+``scan_shift``, with its latest arrival at the cluster pins at SS and its
+earliest at FF. ``scan_in`` and ``scan_out`` have 5000 ps at the cluster pins
+in ``scan_shift``, the same half period that the top's ports take, so the two
+levels do not split the period on them and the boundary check does not count
+them. Flat timing in ``scan_shift`` times their paths whole. The cluster's
+timing views are written without its ``func`` case analysis on ``scan_en``,
+so that they carry the pin's setup and hold values into the top's
+``scan_shift`` timing.
+
+The top's flow closes against the ``func`` budgets through the cluster's
+budget view (section `Cluster views`_), and the boundary check measures
+every group through the linked hierarchy on every build.
 
 The wire estimates are listed below for the worst cluster instance, against
 the allowance that the budgets above leave the top. The distances use the
@@ -1159,20 +1184,33 @@ The interlock, the bypass select and the scheduler contract are model-checked
 in Murphi with ``make model``, which runs outside CI. The model
 (``model/murphi/exu_pipeline.m``) steps the pipeline cycle by cycle: the
 scheduler's issue choices, the P, R, E, W and S stages of every cluster, the
-hold registers, the load registers and one bit per tag and copy that says
-whether the copy holds the latest value. It contains only the stalls and
-bypasses of this specification.
+hold registers with the interlock's flags and hold count, the load registers
+and one bit per tag and copy that says whether the copy holds the latest
+value. It contains only the stalls and bypasses of this specification.
+
+The interlock follows section `Registered interlock`_. Each operation in P or
+R carries one flag for each peer and each tag that it reads. The flags are set
+as the operation enters P, and every cycle keeps only those whose peer still
+has a P or R operation that makes the tag. This gives the flags that the RTL
+sets from the match in the operation's first cycle in P. The hold is set when
+the operation that will be in R in the next cycle has a flag left, and it
+clears after ``HOLD_LIMIT`` consecutive held cycles. The RTL's limit is 63.
+The model's limit is a constant of each run. In a run that must pass it is
+above the longest hold that the run reaches. The limit of ``early_reuse``, 6,
+is above the longest hold of ``break_order``, and that run shows the limit
+ending a wait.
 
 It uses the smallest configuration at which requests collide: three clusters,
 so that a chain can cross clusters twice, three live tags, so that a tag can be
 reallocated while others are in flight, and one load port. At most four
 operations are in issue, P, R and E together. Clusters and tags are
-scalarsets, so symmetric states are merged. The scheduler keeps the
-contract. Its choices within one cycle are separate rules, one per cluster and
-one for the load port, taken in any order before the clock. Its guards read
-only its own issue record (acceptance edges and which issues were
-speculative), never ``issue_hold`` or a wakeup, and the model holds only
-accepted issues, so no issue rule fires while the cluster holds.
+scalarsets, so symmetric states are merged. Unless a switch below breaks it,
+the scheduler keeps the contract. Its choices within one cycle are separate
+rules, one per cluster and one for the load port, taken in any order before
+the clock. Its guards read only its own issue record (acceptance edges and
+which issues were speculative), never ``issue_hold`` or a wakeup, and the
+model holds only accepted issues, so no issue rule fires while the cluster
+holds.
 
 The model checks the following.
 
@@ -1187,7 +1225,11 @@ The model checks the following.
   most five cycles after its issue.
 - Every hold is the one that the scheduler predicts from its issue record,
   and every operation is delayed exactly when the scheduler counts it late.
-- No hold lasts three cycles, which the model counts as a hold without end.
+- The flags give the same hold in every cycle as a compare of the tags alone,
+  the rule before the flags, so they change no hold.
+- No hold lasts ``HOLD_LIMIT`` consecutive cycles, so the limit never ends a
+  hold.
+- From every state the model can reach a state in which no cluster holds.
 
 Cover statements show that each operand source is reached: operand register
 from the file and by write-through, own W bus, spine bus and load bus, and a
@@ -1198,13 +1240,30 @@ lets a consumer reach R one cycle before its load (rule C7), and ``SPEC_ONLY``
 delays a normal remote dependent only behind a speculative producer, not
 behind one that waits in P behind a held operation (rule C5).
 
+Two more switches break rules C5, C6 and C10 in the ways that the outcome
+table of the interface describes. ``BREAK_ORDER`` is run with
+``OLD_CONTRACT`` and without the timing and prediction checks. It also
+accepts a dependent in another cluster at its producer's own edge, so the
+scheduler accepts a dependent in any cluster at any edge from its
+producer's on, whatever rules C5 and C6 say. C4 cannot be broken in the
+model, because a cluster accepts one issue per edge and an operation
+accepted before a producer reads the tag's previous value. The tag allocator
+keeps its rule below, which keeps C9 and C10 in the cycles that the block
+shows. ``EARLY_REUSE``, run with ``BREAK_ORDER``, lets the allocator also
+give a tag a new producer while a reader of the old value is being accepted
+or is in P, which breaks C10. Such a reader may take the old or the new
+value, so the run checks no operand. It drops the check against the compare
+of tags alone and the bound on holds as well, and keeps the other checks of
+``BREAK_ORDER``. Its covers show a hold that the flags change and a hold
+that the limit ends.
+
 The model writer had to decide the following, and the RTL and this
 specification agree with each decision.
 
 - A tag gets a new producer only when its last producer has left S and no
   operation that reads it is in P, R or E. This is stricter than rules C9 and
-  C10 of the interface, which the model therefore does not check. The
-  testbench asserts them.
+  C10 of the interface, which the model therefore does not check, and
+  ``early_reuse`` breaks C10 on purpose. The testbench asserts them.
 - The scheduler learns of a load two cycles before it is on ``load_*`` and may
   issue a consumer from then on, so the consumer reaches R no earlier than the
   load's cycle.
@@ -1219,32 +1278,46 @@ are one value that takes part in no write, compare or wakeup, and an operation
 with neither a live source nor a live dest is not issued. An operation reads a
 set of one or two tags, because the two read ports are the same logic and which
 port reads which tag does not matter. A producer and its reader accepted at
-the same edge, more than five operations in flight and clusters four to six
-are not modelled. Hold counts under a schedule that breaks the contract grow
-with the length of the chain, so the bound seen in the old-contract runs holds
-for three clusters only.
+the same edge are modelled only under ``BREAK_ORDER``, and more than five
+operations in flight and clusters four to six are not modelled. Hold counts
+under a schedule that breaks the contract grow with the length of the chain,
+so the bounds seen in the old-contract and ``break_order`` runs hold for three
+clusters and their sizes only. The ``break_order`` runs use the default size
+only. At that size ``early_reuse`` took 278 s and at the pair size 219 s of
+the 300 s limit, so it runs with two tags, five operations and one source, and
+leaves out three live tags and operations that read two tags.
 
-``make model`` runs seven configurations of the one model, each with a time
+``make model`` runs ten configurations of the one model, each with a time
 limit of 300 s and two threads. A run that must fail passes only when it stops
 on its named assertion. The figures below are from one run of ``make model``
-on this machine. The state count of a failing run depends on the order in
-which the two threads reach the error.
+on this machine, which ran other jobs at the same time, and the ranges of
+the failing runs cover the runs before it. The state count of a failing run
+depends on the order in which the two threads reach the error.
 
 =================== ================================= ============================== =========== ========
 Run                 Size                              Outcome                        States      Time (s)
 =================== ================================= ============================== =========== ========
-chain               3 tags, 4 operations, 1 source    no error                       1,452,601   95
-pair                2 tags, 5 operations, 2 sources   no error                       1,512,655   89
-chain_any_order     chain size, old contract, data    no error, at most 3 holds      1,691,113   116
+chain               3 tags, 4 operations, 1 source    no error                       1,452,601   144
+pair                2 tags, 5 operations, 2 sources   no error                       1,512,655   126
+chain_any_order     chain size, old contract, data    no error, at most 3 holds      1,691,113   160
                     and hold bound only
-pair_any_order      pair size, as above               no error, at most 2 holds      1,700,204   102
-old_contract        pair size, contract of R1         stops on "operation held       about 0.2 M 8
+pair_any_order      pair size, as above               no error, at most 2 holds      1,700,204   122
+old_contract        pair size, contract of R1         stops on "operation held       about 0.2 M 11
                                                       twice"
-early_load          pair size, load known 3 cycles    stops on "stale operand"       1 k to 13 k under 1
+early_load          pair size, load known 3 cycles    stops on "stale operand"       1 k to 13 k 1
                     ahead
-spec_only           pair size, normal reader delayed  stops on "hold not predicted"  0.2 M to    8 to 21
-                    only behind a speculative                                        0.5 M
+spec_only           pair size, normal reader delayed  stops on "hold not predicted"  0.2 M to    8 to 30
+                    only behind a speculative                                        0.6 M
                     producer
+break_order         chain size, as chain_any_order    no error, at most 5 holds      1,874,258   189
+                    with dependents also at the
+                    producer's edge, limit 6
+break_order_limit   as break_order, limit 5           stops on "hold reached the     1.2 M to    94 to 101
+                                                      limit"                         1.6 M
+early_reuse         2 tags, 5 operations, 1 source,   no error, limit ends a hold    608,415     44
+                    as break_order with new
+                    producers beside old readers in
+                    issue and P, limit 6
 =================== ================================= ============================== =========== ========
 
 Three results bear on the rest of this document. A normal reader in another
@@ -1260,6 +1333,20 @@ therefore carries that case. A speculative issue costs exactly one cycle, but
 when the operation waits behind a held operation of its own cluster that cycle
 is spent in P, with no ``issue_hold`` of its own, so ``HOLD_COUNT`` counts held
 cycles rather than operations.
+
+The last three runs bear on the interlock's flags and hold limit. In every run
+but ``early_reuse`` the flags change no hold, also with dependents accepted
+at any edge. Under ``BREAK_ORDER`` every source in E is still the latest value
+of its tag, which is the outcome that row C5, C6 gives, and the longest hold
+lasts five cycles, far below the RTL's 63. In the traces on which
+``break_order_limit`` stopped in two runs of ``make model``, the hold that
+reached five cycles was that of the last of four operations, each reading
+the one before, accepted over two edges in the three clusters with
+dependents at their producers' edges. In ``early_reuse`` the limit ends a
+hold. With that cover made an assertion, the run stopped on two operations
+accepted at one edge in two clusters, each reading the tag that the other
+makes, both held for the six cycles of the limit, as row C10 describes.
+
 
 Status
 ======

@@ -11,11 +11,15 @@
 --   producers across three clusters. The make runs add a second size with two
 --   tags, five operations and two tags read per operation. Three tags with
 --   four operations and two reads run past five minutes and are left out.
+--   The run with EARLY_REUSE takes two tags, five operations and one read,
+--   because at the default size it takes 278 s of the five minutes.
 --   One load port. The second port is the same logic on another bus.
 --   Data is abstracted to "the latest version of the tag". A tag is given a
 --   new producer only when its last producer has left S and no operation
 --   reading it is in issue, P, R or E. Every value on a bus is then the latest
 --   one, and a register file entry needs one bit (holds the latest or not).
+--   With EARLY_REUSE a reader in issue or P does not count. Such a reader may
+--   take the old or the new value, so no operand is checked in that run.
 --   Tag 0, tags at or above ENTRIES and unused operands are one value (none),
 --   which takes part in no write, compare or wakeup. A result whose dest is
 --   none leaves the model at the end of E.
@@ -36,6 +40,8 @@
 --   and wakeup are never read. An operation is late when it was issued
 --   speculatively or its cluster accepted a speculative one at the edge
 --   before, and a remote reader then waits one edge longer.
+--   BREAK_ORDER, which runs with OLD_CONTRACT, also accepts a reader at its
+--   producer's edge in another cluster, where it reads the producer's value.
 --   The model holds only accepted issues. An issue offered while
 --   issue_ready is low changes nothing, so the issue rules are closed while
 --   the cluster holds.
@@ -44,6 +50,14 @@
 --   the earliest in the cycle the load is on load_*, as the contract allows.
 --   Latency is counted as delay: cycles an operation is held in R or stalled
 --   in P. The result is on result_* four cycles plus the delay after issue.
+--   The interlock keeps a flag per peer and tag read. An operation enters P
+--   with the flags of its tags set, and every cycle clears those whose peer
+--   has no P or R operation making the tag, which gives the flags that the
+--   RTL sets from the match in the first P cycle. The hold is any flag left
+--   on the operation in R next cycle, cleared after HOLD_LIMIT consecutive
+--   held cycles. The RTL's limit is 63. The model's is smaller, and every run
+--   without EARLY_REUSE asserts that no hold reaches it and that the flags
+--   give the hold of the compare by tag alone.
 
 -- ============================================================================
 -- Configuration
@@ -54,8 +68,10 @@ const
   TAGS         : 3;
   MAX_OPS      : 4;      -- operations in issue, P, R and E together
   SOURCES      : 1;      -- most tags read by one operation, 1 or 2
-  HOLD_LIMIT   : 3;      -- held R cycles beyond which a hold counts as endless
+  HOLD_LIMIT   : 4;      -- consecutive held cycles, then the hold clears
   OLD_CONTRACT : false;  -- any-cluster dependent the cycle after acceptance
+  BREAK_ORDER  : false;  -- with OLD_CONTRACT, also at the producer's edge
+  EARLY_REUSE  : false;  -- new producer while an old reader is in issue or P
   CHECK_TIMING : true;   -- one hold at most, result within five cycles
   LOAD_LEAD    : 2;      -- 3 lets a consumer reach R a cycle before its load
   SPEC_ONLY    : false;  -- only a speculative producer delays a normal reader
@@ -88,6 +104,7 @@ type
     late  : boolean;    -- spec, or behind a speculative issue of its cluster
     holds : Count;      -- cycles held in R
     delay : Delay;      -- cycles held in R or stalled in P, saturating
+    flags : array [Cluster] of array [TagId] of boolean;  -- interlock, per peer
   end;
 
   Operand : record
@@ -266,7 +283,10 @@ begin
     for p : Cluster do
       busy := busy | Carries(result[p], t) | Carries(spine[p], t) |
               (execute[p].valid & (Carries(execute[p].dest, t) | execute[p].reads[t])) |
-              Reads(issue[p], t) | Reads(payload[p], t) | Reads(read[p], t);
+              Reads(read[p], t);
+      if !EARLY_REUSE then
+        busy := busy | Reads(issue[p], t) | Reads(payload[p], t);
+      end;
       if Makes(issue[p], t) then
         place := IN_ISSUE;
         maker := p;
@@ -282,7 +302,7 @@ begin
 
     -- a reader in the producer's cluster, after its wakeup, or speculative
     for c : Cluster do
-      if place = NOWHERE then
+      if place = NOWHERE | BREAK_ORDER then
         legal[c][t] := true;
       elsif place = IN_ISSUE then
         legal[c][t] := false;
@@ -301,8 +321,14 @@ var
   spec : boolean;
   late : boolean;
 begin
-  spec := (sources >= 1 & !Settled(c, a)) | (sources = 2 & !Settled(c, b));
-  late := spec | (payload[c].valid & payload[c].delay = 0 & payload[c].spec);
+  -- nothing reads spec or late without the contract
+  if BREAK_ORDER then
+    spec := false;
+    late := false;
+  else
+    spec := (sources >= 1 & !Settled(c, a)) | (sources = 2 & !Settled(c, b));
+    late := spec | (payload[c].valid & payload[c].delay = 0 & payload[c].spec);
+  end;
   if live then
     Reallocate(d);
   end;
@@ -319,6 +345,11 @@ begin
   issue[c].late  := late;
   issue[c].holds := 0;
   issue[c].delay := 0;
+  for p : Cluster do
+    for t : TagId do
+      issue[c].flags[p][t] := p != c & issue[c].reads[t];
+    end;
+  end;
   Derive();
 end;
 
@@ -343,16 +374,39 @@ begin
   end;
 end;
 
--- operation reads a tag made by a peer's P or R operation
+-- peer p's P or R operation makes t
+function Pending(p : Cluster; t : TagId) : boolean;
+begin
+  return Makes(read[p], t) | Makes(payload[p], t);
+end;
+
+-- compare by tag alone, the rule before the flags
 function Interlocked(c : Cluster; op : Operation) : boolean;
 begin
   return op.valid &
     exists t : TagId do
       op.reads[t] &
       exists p : Cluster do
-        p != c & (Makes(read[p], t) | Makes(payload[p], t))
+        p != c & Pending(p, t)
       end
     end;
+end;
+
+-- flags whose peer still makes the tag
+procedure Match(var op : Operation);
+begin
+  if op.valid then
+    for p : Cluster do
+      for t : TagId do
+        op.flags[p][t] := op.flags[p][t] & Pending(p, t);
+      end;
+    end;
+  end;
+end;
+
+function Flagged(op : Operation) : boolean;
+begin
+  return op.valid & exists p : Cluster do exists t : TagId do op.flags[p][t] end end;
 end;
 
 -- R to E: select for the buses of the next cycle, operand register with
@@ -415,7 +469,6 @@ begin
   if CHECK_TIMING then
     assert "operation held twice" op.holds = 0;
   end;
-  assert "hold without end" op.holds < HOLD_LIMIT;
   op.holds := op.holds + 1;
   if !OLD_CONTRACT & op.delay < 2 then
     op.delay := op.delay + 1;
@@ -524,6 +577,9 @@ var
   next_execute : array [Cluster] of Execute;
   next_result  : array [Cluster] of Tag;
   next_hold    : array [Cluster] of boolean;
+  next         : Operation;
+  matched      : boolean;
+  limited      : boolean;
 begin
   -- one writer per entry
   for c : Cluster do
@@ -536,7 +592,7 @@ begin
   for c : Cluster do
     if execute[c].valid then
       for t : TagId do
-        if execute[c].reads[t] then
+        if execute[c].reads[t] & !EARLY_REUSE then
           assert "stale operand" OperandCurrent(c, t);
         end;
       end;
@@ -551,11 +607,23 @@ begin
       ClearTag(next_result[c]);
     end;
 
+    -- the operation in R next cycle, its flags and the hold limit
     if hold[c] then
-      next_hold[c] := Interlocked(c, read[c]);
+      next    := read[c];
+      limited := read[c].holds + 1 = HOLD_LIMIT;
     else
-      next_hold[c] := Interlocked(c, payload[c]);
+      next    := payload[c];
+      limited := false;
     end;
+    Match(next);
+    matched      := Flagged(next);
+    next_hold[c] := matched & !limited;
+    if !EARLY_REUSE then
+      assert "hold changed by the flags" matched = Interlocked(c, next);
+      assert "hold reached the limit" !limited;
+    end;
+    cover "hold changed by the flags" !EARLY_REUSE | matched != Interlocked(c, next);
+    cover "hold cut by the limit"     !EARLY_REUSE | (matched & limited);
 
     -- the scheduler predicts a hold from its issue record alone: the
     -- operation accepted at the last edge was speculative and the cluster
@@ -568,9 +636,10 @@ begin
     if hold[c] then
       assert "hold without an R operation" read[c].valid;
       assert "issue accepted while holding" !issue[c].valid;
-      next_read[c] := read[c];
+      next_read[c] := next;
       HeldCycle(next_read[c]);
       next_payload[c] := payload[c];
+      Match(next_payload[c]);
       if payload[c].valid then
         if !OLD_CONTRACT & payload[c].delay < 2 then
           next_payload[c].delay := payload[c].delay + 1;
@@ -583,7 +652,7 @@ begin
       else
         ClearExecute(next_execute[c]);
       end;
-      next_read[c] := payload[c];
+      next_read[c] := next;
       next_payload[c] := issue[c];
     end;
   end;

@@ -16,7 +16,8 @@ MODEL_CC      ?= cc
 # Each run overrides constants of the model. A run expected to fail names the
 # assertion it must stop on, so a crash, a time-out or another error fails it.
 
-MODEL_RUNS := chain pair chain_any_order pair_any_order old_contract early_load spec_only
+MODEL_RUNS := chain pair chain_any_order pair_any_order old_contract early_load spec_only \
+              break_order break_order_limit early_reuse
 
 chain_SET              :=
 chain_EXPECT           := pass
@@ -24,7 +25,7 @@ pair_SET               := TAGS=2 MAX_OPS=5 SOURCES=2
 pair_EXPECT            := pass
 chain_any_order_SET    := OLD_CONTRACT=true CHECK_TIMING=false
 chain_any_order_EXPECT := pass
-pair_any_order_SET     := TAGS=2 MAX_OPS=5 SOURCES=2 OLD_CONTRACT=true CHECK_TIMING=false
+pair_any_order_SET     := TAGS=2 MAX_OPS=5 SOURCES=2 OLD_CONTRACT=true CHECK_TIMING=false HOLD_LIMIT=3
 pair_any_order_EXPECT  := pass
 old_contract_SET       := TAGS=2 MAX_OPS=5 SOURCES=2 OLD_CONTRACT=true
 old_contract_EXPECT    := operation held twice
@@ -32,6 +33,16 @@ early_load_SET         := TAGS=2 MAX_OPS=5 SOURCES=2 LOAD_LEAD=3
 early_load_EXPECT      := stale operand
 spec_only_SET          := TAGS=2 MAX_OPS=5 SOURCES=2 SPEC_ONLY=true
 spec_only_EXPECT       := hold not predicted
+
+# At the default size the longest hold with dependents accepted at any edge
+# lasts five cycles. A limit of 6 is never reached and one of 5 is.
+break_order_SET          := OLD_CONTRACT=true CHECK_TIMING=false BREAK_ORDER=true HOLD_LIMIT=6
+break_order_EXPECT       := pass
+break_order_limit_SET    := OLD_CONTRACT=true CHECK_TIMING=false BREAK_ORDER=true HOLD_LIMIT=5
+break_order_limit_EXPECT := hold reached the limit
+early_reuse_SET          := TAGS=2 MAX_OPS=5 OLD_CONTRACT=true CHECK_TIMING=false BREAK_ORDER=true \
+                            EARLY_REUSE=true HOLD_LIMIT=6
+early_reuse_EXPECT       := pass
 
 # ============================================================================
 # Targets

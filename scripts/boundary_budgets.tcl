@@ -3,7 +3,8 @@
 # Cluster port arrivals through the linked hierarchy
 # ----------------------------------------------------------------------------
 
-# Run by sta from scripts/hierarchy.mk on the flat session of flat_timing.tcl.
+# Run by sta from scripts/hierarchy.mk on the flat session of flat_timing.tcl,
+# once for each mode and corner, with both levels' constraints of that mode.
 # Every time is counted from the clock arrival at the cluster's reference
 # register, the one the cluster's constraints take through at_mean_arrival:
 # its late arrival for setup, its early arrival for hold. A group holds its
@@ -11,31 +12,40 @@
 # budget itself: at SS the latest arrival is at most the -max delay and the
 # latest that the cluster takes at least that, at FF the earliest arrival is
 # at least the -min delay and the earliest that the cluster takes at most.
+#
+# func counts every group but the scan ports, since both levels' func
+# constraints hold scan_en at 0. scan_shift counts the groups with a -max
+# delay of their own, scan_en's, from the cluster pin to every SE pin.
 
 set flat_procedures_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 unset flat_procedures_only
 set check "boundary budgets"
 
-require_files {FLAT_TOP_NETLIST FLAT_CLUSTER_NETLIST FLAT_TOP_SPEF FLAT_CLUSTER_SPEF FLAT_CORNER FLAT_REPORTS}
+require_files {FLAT_TOP_NETLIST FLAT_CLUSTER_NETLIST FLAT_TOP_SPEF FLAT_CLUSTER_SPEF FLAT_MODE FLAT_CORNER FLAT_REPORTS}
+set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
-set check   "boundary budgets $corner"
+set check   "boundary budgets $mode $corner"
+if {$mode ni {func scan_shift}} { fail "mode $mode is neither func nor scan_shift" }
 set side    [expr {$corner eq "SS" ? "max" : "min"}]
-set cluster_sdc [file join $repository constraints exu_cluster.func.sdc]
+set cluster_sdc [file join $repository constraints exu_cluster.$mode.sdc]
 if {[info exists ::env(BOUNDARY_CLUSTER_SDC)] && $::env(BOUNDARY_CLUSTER_SDC) ne ""} {
     set cluster_sdc $::env(BOUNDARY_CLUSTER_SDC)
 }
-set top_sdc [file join $repository constraints exu.func.sdc]
+set top_sdc [file join $repository constraints exu.$mode.sdc]
+set scan_ports {scan_en scan_in scan_out}
 
 # ============================================================================
 # Budgets of the cluster's constraints
 # ============================================================================
-# {kind names latest earliest}: each group of the func mode's -max input or
-# output delays, with the -min input delay given to the same ports. A delay
+# {kind names latest earliest counted}: each group of the mode's -max input
+# or output delays, with the -min input delay given to its ports. A delay
 # is a number of ps or [expr {BUDGET + ALLOWANCE}] (-max) or
 # [expr {BUDGET - ALLOWANCE}] (-min): the budget is the first term, and the
-# allowance is what the cluster alone takes beyond it. Every other delay
-# line fails the check.
+# allowance is what the cluster alone takes beyond it. In scan_shift a -max
+# delay on all inputs or all outputs is the half period that the top's
+# ports take as well, so it splits nothing between the levels and is no
+# group. Every other delay line fails the check.
 if {![file readable $cluster_sdc]} { fail "no cluster constraints $cluster_sdc" }
 set handle [open $cluster_sdc]
 set text [read $handle]
@@ -43,6 +53,7 @@ close $handle
 set number {(-?[0-9.]+|\[expr \{-?[0-9.]+ [-+] [0-9.]+\}\])}
 set pattern [string map [list NUMBER $number] \
     {^\s*set_(input|output)_delay\s+\S+\s+-(min|max)\s+NUMBER\s+\[get_ports\s+\{([^\}]*)\}\]\s*$}]
+set general {^\s*set_(input|output)_delay\s+\S+\s+-max\s+[0-9.]+\s+\[(all_inputs -no_clocks|all_outputs)\]\s*$}
 proc budget_of {value side} {
     if {[string is double -strict $value]} { return $value }
     regexp {^\[expr \{(-?[0-9.]+) ([-+]) ([0-9.]+)\}\]$} $value -> budget sign allowance
@@ -51,16 +62,18 @@ proc budget_of {value side} {
 }
 set earliest {}
 set latest {}
+set shared 0
 foreach line [split $text "\n"] {
     if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
     if {[regexp {^\s*set_output_delay\s+\S+\s+-min\s+0\s+\[all_outputs\]\s*$} $line]} continue
+    if {$mode eq "scan_shift" && [regexp $general $line]} { incr shared; continue }
     if {![regexp $pattern $line -> kind limit delay names]} {
         fail "unparsed delay line in $cluster_sdc: $line"
     }
     set budget [budget_of $delay $limit]
     if {$limit eq "min"} {
         if {$kind ne "input"} { fail "output -min other than 0 on all outputs: $line" }
-        dict set earliest $names $budget
+        foreach name $names { dict set earliest $name $budget }
     } else {
         lappend latest [list $kind $names $budget]
     }
@@ -68,13 +81,33 @@ foreach line [split $text "\n"] {
 set budgets {}
 foreach entry $latest {
     lassign $entry kind names delay
-    if {$kind eq "input" && ![dict exists $earliest $names]} {
-        fail "input group {$names} has no -min delay of its own in $cluster_sdc"
+    set minimum 0.0
+    if {$kind eq "input"} {
+        set minimums {}
+        foreach name $names {
+            if {![dict exists $earliest $name]} {
+                fail "input group {$names} has no -min delay of its own in $cluster_sdc"
+            }
+            lappend minimums [dict get $earliest $name]
+        }
+        set minimums [lsort -unique -real $minimums]
+        if {[llength $minimums] > 1} { fail "input group {$names} has -min delays [join $minimums {, }] in $cluster_sdc" }
+        set minimum [lindex $minimums 0]
     }
-    set minimum [expr {$kind eq "input" ? [dict get $earliest $names] : 0.0}]
-    lappend budgets [list $kind $names $delay $minimum]
+    set scan [llength [lmap name $names { if {$name ni $scan_ports} continue; set name }]]
+    set counted [expr {$mode eq "scan_shift" || !$scan}]
+    lappend budgets [list $kind $names $delay $minimum $counted]
 }
-if {[llength $budgets] < 10} { fail "only [llength $budgets] port budgets read from $cluster_sdc" }
+set counted_groups [lmap entry $budgets { if {![lindex $entry 4]} continue; lindex $entry 1 0 }]
+if {$mode eq "func" && [llength $counted_groups] < 10} {
+    fail "only [llength $counted_groups] port budgets read from $cluster_sdc"
+}
+if {$mode eq "scan_shift" && "scan_en" ni [concat {*}[lmap entry $budgets { lindex $entry 1 }]]} {
+    fail "scan_en has no -max delay of its own in $cluster_sdc"
+}
+if {![regexp -line {^\s*create_clock\s.*-period\s+([0-9.]+)\s} $text -> period]} {
+    fail "no clock period in $cluster_sdc"
+}
 
 set clusters [open_flat_session $corner $top_sdc]
 
@@ -211,12 +244,14 @@ proc anatomy {path stop reference} {
 # ============================================================================
 # Groups
 # ============================================================================
-set report [open [file join $::env(FLAT_REPORTS) boundary_$corner.txt] w]
+set where  [file join $::env(FLAT_REPORTS) boundary_${mode}_$corner.txt]
+set report [open $where w]
 proc say {line} {
     puts $line
     puts $::report $line
 }
-say "cluster port times through the hierarchy, corner $corner, [expr {$side eq "max" ? "setup" : "hold"}]"
+say "cluster port times through the hierarchy, mode $mode, corner $corner, [expr {$side eq "max" ? "setup" : "hold"}]"
+say "constraints $top_sdc, $cluster_sdc"
 say "top SPEF $::env(FLAT_TOP_SPEF), cluster SPEF $::env(FLAT_CLUSTER_SPEF)"
 say ""
 dict for {cluster times} $references {
@@ -226,19 +261,19 @@ dict for {cluster times} $references {
 say ""
 if {$side eq "max"} {
     say "Inputs: the top's latest arrival against the budget, and the latest the cluster takes (arrival + slack)."
-    say "Outputs: the time the cluster drives its pin, and the latest the top takes; the budget is 1250 less the delay."
+    say "Outputs: the time the cluster drives its pin, and the latest the top takes; the budget is $period less the delay."
 } else {
     say "The top's earliest arrival at a cluster input and the earliest the cluster takes (arrival - slack)."
 }
 say ""
-say [format "%-22s %-6s %8s %9s %9s %9s  %-5s %s" group kind budget arrival taken margin "" "worst pin"]
+say [format "%-22s %-6s %8s %9s %9s %9s  %-6s %s" group kind budget arrival taken margin "" "worst pin"]
 
 set anatomies {}
 set misses {}
-set held   {}
+set uncounted {}
 foreach entry $budgets {
-    lassign $entry kind names delay minimum
-    set budget [expr {$kind eq "input" ? $delay : 1250.0 - $delay}]
+    lassign $entry kind names delay minimum counted
+    set budget [expr {$kind eq "input" ? $delay : $period - $delay}]
     if {$side eq "min"} { set budget $minimum }
     set worst {}
     set tightest {}
@@ -267,13 +302,15 @@ foreach entry $budgets {
     lassign $tightest taken slack tight_pin
     set over [expr {$side eq "max" ? $arrival > $budget || $taken < $budget : $arrival < $budget || $taken > $budget}]
     if {$side eq "min" && $kind eq "output"} { set over [expr {$slack < 0}] }
-    say [format "%-22s %-6s %8.1f %9.1f %9.1f %9.1f  %-5s %s" [lindex $names 0] $kind $budget $arrival $taken $slack \
-        [expr {$over ? "MISS" : "ok"}] [get_full_name $pin]]
-    if {$over && [lindex $names 0] in {scan_en scan_out}} {
-        lappend held [lindex $names 0]
+    set verdict [expr {$over ? "MISS" : "ok"}]
+    if {!$counted} {
+        set verdict "($verdict)"
+        lappend uncounted [lindex $names 0]
     } elseif {$over} {
         lappend misses [lindex $names 0]
     }
+    say [format "%-22s %-6s %8.1f %9.1f %9.1f %9.1f  %-6s %s" [lindex $names 0] $kind $budget $arrival $taken $slack \
+        $verdict [get_full_name $pin]]
 
     if {$kind eq "input"} {
         set paths [find_timing_paths -path_delay $side -through $pin -group_path_count 1]
@@ -285,10 +322,16 @@ foreach entry $budgets {
     }
 }
 
-if {[llength $held]} {
+if {[llength $uncounted]} {
     say ""
-    say "Not counted: [join $held {, }]. The scan ports carry no function in this mode, whose"
-    say "constraints hold scan_en at 0, and are timed in scan_shift."
+    say "Not counted, verdict in brackets: [join $uncounted {, }]. Both levels' func constraints hold"
+    say "scan_en at 0, so scan_en has no arrival in this mode and scan_in and scan_out carry no"
+    say "function. scan_en is counted in scan_shift."
+}
+if {$shared} {
+    say ""
+    say "Every other port takes the half period at the cluster pin, as at the top's port, so the"
+    say "levels do not split the period on it. Flat timing in scan_shift times those paths whole."
 }
 say ""
 say "top part of the path to each input group's worst pin (delay, then time from the reference)"
@@ -299,9 +342,10 @@ foreach entry $anatomies {
     foreach line $lines { say $line }
 }
 close $report
-set where [file join $::env(FLAT_REPORTS) boundary_$corner.txt]
+set total [expr {[llength $budgets] - [llength $uncounted]}]
+set aside [expr {[llength $uncounted] ? ", [join $uncounted {, }] not counted" : ""}]
 if {[llength $misses]} {
-    puts "FAIL boundary budgets $corner: [llength $misses] of [llength $budgets] groups outside their budget ([join $misses {, }]), report $where"
+    puts "FAIL $check: [llength $misses] of $total groups outside their budget ([join $misses {, }])$aside, report $where"
     exit 1
 }
-puts "PASS boundary budgets $corner: [llength $budgets] groups within their budgets, report $where"
+puts "PASS $check: $total groups within their budgets$aside, report $where"

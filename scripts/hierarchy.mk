@@ -26,10 +26,11 @@ CLOCK_INSERTION_LIMIT_PS := 595
 CLOCK_SKEW_LIMIT_PS      := 100
 IDLE_POWER_LIMIT_PCT     := 15
 
-FLAT_RUNS := func-SS func-FF scan_shift-SS scan_shift-FF
+FLAT_RUNS     := func-SS func-FF scan_shift-SS scan_shift-FF
+BOUNDARY_RUNS := $(FLAT_RUNS)
 
 .PHONY: flat-timing boundary-budgets clock-tree idle-power check-hierarchy-cases \
-        $(addprefix flat-timing-,$(FLAT_RUNS)) boundary-budgets-SS boundary-budgets-FF
+        $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix boundary-budgets-,$(BOUNDARY_RUNS))
 
 # sta keeps one parasitic network per net and takes the top's for a net
 # that enters a cluster, so each run first stitches the cluster's port nets
@@ -59,15 +60,17 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 # ============================================================================
 # Cluster port budgets
 # ============================================================================
-# The top's latest arrivals at SS and earliest at FF on every cluster input,
-# against the budgets in the cluster's constraints, on the func mode's
-# stitched SPEF of the flat timing run.
-boundary-budgets: boundary-budgets-SS boundary-budgets-FF
+# The top's latest arrivals at SS and earliest at FF at the cluster pins,
+# against the budgets in the cluster's constraints of the same mode, on a
+# stitched SPEF as in the flat timing runs. func counts every group but the
+# scan ports, and scan_shift counts scan_en.
+boundary-budgets: $(addprefix boundary-budgets-,$(BOUNDARY_RUNS))
 
-boundary-budgets-SS boundary-budgets-FF: boundary-budgets-%:
+$(addprefix boundary-budgets-,$(BOUNDARY_RUNS)): boundary-budgets-%:
 	mkdir -p $(HIERARCHY_OUT)/flat
-	$(call stitch,$*,boundary-$*)
-	$(call flat_env,func,$*,boundary-$*) BOUNDARY_CLUSTER_SDC=$(BOUNDARY_CLUSTER_SDC) \
+	$(call stitch,$(word 2,$(subst -, ,$*)),boundary-$*)
+	$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),boundary-$*) \
+	    BOUNDARY_CLUSTER_SDC=$(BOUNDARY_CLUSTER_SDC) \
 	    sta -no_init -no_splash -exit scripts/boundary_budgets.tcl > $(HIERARCHY_OUT)/flat/boundary-$*.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL) ' $(HIERARCHY_OUT)/flat/boundary-$*.log || \
 	    echo "FAIL boundary budgets $*: no verdict, see $(HIERARCHY_OUT)/flat/boundary-$*.log"; exit $$status
@@ -113,15 +116,18 @@ check-hierarchy-cases:
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) flat-timing-func-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) CLUSTER_SPEF_SS=tests/cases/flat_cluster_one_net.spef,\
 	    loaded pins have no parasitics)
-	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-func-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_no_min.sdc,\
 	    has no -min delay of its own)
-	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-func-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_unparsed.sdc,\
 	    goes the wrong way for -max)
-	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-SS \
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-func-SS \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_unread.sdc,\
 	    unparsed delay line)
+	$(call hierarchy_expect,$(HIERARCHY_MAKE) boundary-budgets-scan_shift-SS \
+	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) BOUNDARY_CLUSTER_SDC=tests/cases/boundary_scan_en_half_period.sdc,\
+	    groups outside their budget (scan_en))
 	$(call hierarchy_expect,$(HIERARCHY_MAKE) clock-tree \
 	    HIERARCHY_OUT=$(HIERARCHY_CASE_OUT) FLAT_SDC=tests/cases/flat_clock_stopped.sdc,\
 	    has no arrival of clk)

@@ -11,34 +11,38 @@ proc setting {name} {
 }
 
 # Interfaces of the interface document, section Top Ports, as the SDC
-# groups them. Patterns match the port name without its bit index.
+# groups them, each with the mode that times it. Patterns match the port
+# name without its bit index. func holds scan_en at 0, so scan_en is timed
+# in scan_shift only.
 set groups {
-    {Scheduler, issue and dispatch}     {issue_valid issue_index dispatch_valid dispatch_index dispatch_payload}
-    {Scheduler, ready, hold and wakeup} {issue_ready issue_hold wakeup_valid wakeup_tag}
-    {Reorder buffer, results}           {result_valid result_tag result_data}
-    {Load-store unit, load return}      {load_valid load_tag load_data load_offset load_size load_signed}
-    {Core reset and scan}               {rst_n scan_en scan_in scan_out}
-    {AXI4-Lite}                         {axi_rst_n s_axi_*}
+    {Scheduler, issue and dispatch}     func       {issue_valid issue_index dispatch_valid dispatch_index dispatch_payload}
+    {Scheduler, ready, hold and wakeup} func       {issue_ready issue_hold wakeup_valid wakeup_tag}
+    {Reorder buffer, results}           func       {result_valid result_tag result_data}
+    {Load-store unit, load return}      func       {load_valid load_tag load_data load_offset load_size load_signed}
+    {Core reset and scan}               func       {rst_n scan_in scan_out}
+    {Scan enable}                       scan_shift {scan_en}
+    {AXI4-Lite}                         func       {axi_rst_n s_axi_*}
 }
 set clock_ports {clk axi_clk}
+set repository [file normalize [file join [file dirname [info script]] ..]]
 
 # ============================================================================
 # Table of both corners
 # ============================================================================
 # Without PORT_TIMING_CORNER the session loads no design and only joins the
-# figures of an SS and an FF session.
+# figures of an SS and an FF session, each with both modes' groups.
 proc read_figures {file corner} {
     if {![file readable $file]} { fail "no $file" }
     set handle [open $file]
     set lines [split [string trim [read $handle]] \n]
     close $handle
-    lassign [lindex $lines 0] title run sdc
+    lassign [lindex $lines 0] title run sdc shift_sdc
     if {$title ne "port timing $corner"} { fail "$file holds no $corner figures" }
-    lappend ::origins $run $sdc
+    lappend ::origins $run $sdc $shift_sdc
     set rows {}
     foreach line [lrange $lines 1 end] {
-        if {[catch {llength $line} count] || $count != 10} { fail "unparsed line in $file: $line" }
-        lassign $line group direction ports edges clocks budget hold_budget slack from to
+        if {[catch {llength $line} count] || $count != 11} { fail "unparsed line in $file: $line" }
+        lassign $line group direction ports edges clocks budget hold_budget slack from to mode
         if {![string is double -strict $slack]} { fail "unparsed slack in $file: $line" }
         dict set rows [list $group $direction] [lrange $line 2 end]
     }
@@ -81,32 +85,38 @@ if {![info exists ::env(PORT_TIMING_CORNER)]} {
     set hold  [read_figures [setting PORT_TIMING_HOLD] FF]
     if {[lsort [dict keys $setup]] ne [lsort [dict keys $hold]]} { fail "the SS and FF figures cover different groups" }
 
-    lassign $::origins run sdc
-    if {$::origins ne [list $run $sdc $run $sdc]} { fail "the SS and FF figures come from different runs or constraints: $::origins" }
-    puts "Port timing of exu, mode func, times in ps: setup at SS and hold at FF"
-    puts "Sign-off run $run, constraints $sdc"
+    lassign $::origins run sdc shift_sdc
+    if {$::origins ne [list $run $sdc $shift_sdc $run $sdc $shift_sdc]} {
+        fail "the SS and FF figures come from different runs or constraints: $::origins"
+    }
+    puts "Port timing of exu, times in ps: setup at SS and hold at FF, each group in the mode that times it"
+    puts "Sign-off run $run, constraints $sdc (func) and $shift_sdc (scan_shift)"
     puts ""
-    puts [format "%-34s %-6s %5s %-12s %-12s %6s %6s %9s %9s" Interface Dir Ports Edge Clock Setup Hold "Setup SS" "Hold FF"]
-    puts [format "%-34s %-6s %5s %-12s %-12s %6s %6s %9s %9s" "" "" "" "" "" budget budget slack slack]
+    puts [format "%-34s %-6s %-10s %5s %-12s %-12s %6s %6s %9s %9s" Interface Dir Mode Ports Edge Clock Setup Hold "Setup SS" "Hold FF"]
+    puts [format "%-34s %-6s %-10s %5s %-12s %-12s %6s %6s %9s %9s" "" "" "" "" "" "" budget budget slack slack]
     dict for {key figures} $setup {
         lassign $key group direction
-        lassign $figures ports edges clocks budget hold_budget slack
-        if {[lrange [dict get $hold $key] 0 4] ne [lrange $figures 0 4]} { fail "$group $direction differs between SS and FF" }
-        puts [format "%-34s %-6s %5d %-12s %-12s %6s %6s %+9.1f %+9.1f" $group $direction $ports [join $edges ,] \
-            [join $clocks ,] $budget $hold_budget $slack [lindex [dict get $hold $key] 5]]
+        lassign $figures ports edges clocks budget hold_budget slack from to mode
+        set other [dict get $hold $key]
+        if {[lrange $other 0 4] ne [lrange $figures 0 4] || [lindex $other 8] ne $mode} {
+            fail "$group $direction differs between SS and FF"
+        }
+        puts [format "%-34s %-6s %-10s %5d %-12s %-12s %6s %6s %+9.1f %+9.1f" $group $direction $mode $ports \
+            [join $edges ,] [join $clocks ,] $budget $hold_budget $slack [lindex $other 5]]
     }
     puts ""
     puts "Worst paths"
     foreach {corner figures} [list "setup SS" $setup "hold FF" $hold] {
         dict for {key values} $figures {
             lassign $key group direction
-            puts [format "%-8s %-34s %-6s %+9.1f  %s -> %s" $corner $group $direction {*}[lrange $values 5 end]]
+            puts [format "%-8s %-34s %-6s %+9.1f  %s -> %s" $corner $group $direction {*}[lrange $values 5 7]]
         }
     }
 
-    # The datasheet's table: input figure first where a group has both
+    # The datasheet's table: input figure first where a group has both, and
+    # the mode beside the budget of a group that func does not time
     set rows {}
-    foreach {group patterns} $groups {
+    foreach {group group_mode patterns} $groups {
         set directions [lmap direction {input output} { if {![dict exists $setup [list $group $direction]]} continue; set direction }]
         if {![llength $directions]} { fail "no figures for $group" }
         set edges {}
@@ -118,7 +128,8 @@ if {![info exists ::env(PORT_TIMING_CORNER)]} {
         }
         set edges [lmap edge {north east south west} { if {$edge ni $edges} continue; set edge }]
         lappend rows [list $group [join $edges ", "] [join [lmap clock $clocks { string cat `` $clock `` }] ", "] \
-            [join [lmap direction $directions { string cat "$direction " [lindex [dict get $setup [list $group $direction]] 3] }] ", "] \
+            [join [lmap direction $directions { string cat "$direction " [lindex [dict get $setup [list $group $direction]] 3] \
+                [expr {$group_mode eq "func" ? "" : " in ``$group_mode``"}] }] ", "] \
             [join [lmap direction $directions { format %+.1f [lindex [dict get $setup [list $group $direction]] 5] }] " / "] \
             [join [lmap direction $directions { format %+.1f [lindex [dict get $hold [list $group $direction]] 5] }] " / "]]
     }
@@ -136,10 +147,17 @@ set corner [setting PORT_TIMING_CORNER]
 set out    [setting PORT_TIMING_OUT]
 if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
 set side   [expr {$corner eq "SS" ? "max" : "min"}]
-set session $run/timing/func/$corner/sta.tcl
+set mode   func
+if {[info exists ::env(PORT_TIMING_MODE)] && $::env(PORT_TIMING_MODE) ne ""} { set mode $::env(PORT_TIMING_MODE) }
+if {$mode ni {func scan_shift}} { fail "mode $mode is neither func nor scan_shift" }
+set shift_sdc [file join $repository constraints exu.scan_shift.sdc]
+if {[info exists ::env(PORT_TIMING_SHIFT_SDC)] && $::env(PORT_TIMING_SHIFT_SDC) ne ""} {
+    set shift_sdc $::env(PORT_TIMING_SHIFT_SDC)
+}
+set session $run/timing/$mode/$corner/sta.tcl
 set spef    $run/parasitics/$corner.spef
 set sdc_procedures /opt/signoff/sdc.tcl
-foreach file [list $session $run/layout/final.odb $spef $sdc $sdc_procedures] {
+foreach file [list $session $run/layout/final.odb $spef $sdc $shift_sdc $sdc_procedures] {
     if {![file readable $file]} { fail "no $file" }
 }
 
@@ -196,7 +214,7 @@ foreach port [get_ports *] {
     if {$direction ni {input output}} { fail "port $name is $direction" }
     regsub {\[\d+\]$} $name {} base
     set found {}
-    foreach {group patterns} [concat $groups [list Clocks $clock_ports]] {
+    foreach {group group_mode patterns} [concat $groups [list Clocks - $clock_ports]] {
         foreach pattern $patterns {
             if {[string match $pattern $base]} { lappend found $group; dict set matched $pattern 1; break }
         }
@@ -213,7 +231,7 @@ foreach port [get_ports *] {
     set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
     dict lappend members [list [lindex $found 0] $direction] [list $name $edge]
 }
-foreach {group patterns} $groups {
+foreach {group group_mode patterns} $groups {
     foreach pattern $patterns {
         if {![dict exists $matched $pattern]} { fail "pattern $pattern of $group matches no port" }
     }
@@ -245,9 +263,10 @@ close $handle
 # ============================================================================
 # Worst slack by group
 # ============================================================================
-puts "port timing, corner $corner, [expr {$side eq "max" ? "setup" : "hold"}], run $run, constraints $sdc, $supplies supply ports"
-set figures [list [list "port timing $corner" [file normalize $run] [file normalize $sdc]]]
-foreach {group patterns} $groups {
+puts "port timing, mode $mode, corner $corner, [expr {$side eq "max" ? "setup" : "hold"}], run $run, constraints $sdc, $supplies supply ports"
+set figures [list [list "port timing $corner" [file normalize $run] [file normalize $sdc] [file normalize $shift_sdc]]]
+foreach {group group_mode patterns} $groups {
+    if {$group_mode ne $mode} continue
     foreach direction {input output} {
         if {![dict exists $members [list $group $direction]]} continue
         set ports {}
@@ -286,8 +305,33 @@ foreach {group patterns} $groups {
         set finish [get_full_name [get_property $worst endpoint]]
         puts [format "%-34s %-6s %4d ports %+9.1f ps  %s -> %s" $group $direction [llength $ports] $slack $start $finish]
         lappend figures [list $group $direction [llength $ports] $edges $clocks [join [lsort -real $budgets] /] \
-            [join [lsort -real $hold_budgets] /] $slack $start $finish]
+            [join [lsort -real $hold_budgets] /] $slack $start $finish $mode]
     }
+}
+
+# ============================================================================
+# Groups of scan_shift
+# ============================================================================
+# The func session runs the scan_shift session of the same run and corner as
+# a child and takes its figures, so that each corner's file holds every group.
+if {$mode eq "func"} {
+    set shift_out [file rootname $out]_scan_shift.figures
+    set shift_log [file rootname $out]_scan_shift.log
+    file delete $shift_out
+    set ::env(PORT_TIMING_MODE) scan_shift
+    set ::env(PORT_TIMING_SDC)  $shift_sdc
+    set ::env(PORT_TIMING_OUT)  $shift_out
+    if {[catch {exec {*}[auto_execok openroad] -no_init -no_splash -threads 2 -exit [info script] > $shift_log 2>@1}]} {
+        fail "the scan_shift session failed, see $shift_log: [exec tail -1 $shift_log]"
+    }
+    set handle [open $shift_out]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines 0] ne [lreplace [lindex $figures 0] 2 2 [file normalize $shift_sdc]]} {
+        fail "$shift_out comes from another run or corner: [lindex $lines 0]"
+    }
+    if {[llength $lines] < 2} { fail "no figures in $shift_out" }
+    lappend figures {*}[lrange $lines 1 end]
 }
 
 set handle [open $out w]

@@ -166,8 +166,10 @@ setup path runs from ``load_size[2]`` into the load path register
 path from ``s_axi_wstrb[0]`` into the AXI4-Lite request register
 ``u_regs/request_full`` (+4.3 ps at FF).
 
-In ``scan_shift`` both clocks run at 10 ns, ``scan_en`` is held at 1 and
-every port has a budget of 5000 ps.
+In ``scan_shift`` both clocks run at 10 ns and every port has a budget of
+5000 ps. No case analysis holds ``scan_en`` in this mode, so it is timed from
+its port to the SE pin of every scan flop and clock gate, at the top and
+through the clusters' timing views. ``func`` holds ``scan_en`` at 0.
 
 Scheduler contract
 ------------------
@@ -239,13 +241,14 @@ cluster c                                            ``scan_in[4c+3]``
 =================== =========== ========== ========= ===================
 
 Each chain ends on ``scan_out`` of the same index. All scan ports and
-``scan_en`` are on the south edge. ``scan_en`` has a 625 ps budget and is
-held at 0 in ``func``. In ``scan_shift`` setup is met by 4,284.4 ps at SS
-(route 20). Inside the block the ``scan_en`` group of the clusters is
-reached at 940.8 ps at SS, on the path from ``scan_in[14]`` into
-``g_cluster[3]``, against the clusters' 625 ps budget (``make
-boundary-budgets``, hierarchy checks). This is allowed only because
-``func`` holds ``scan_en`` at 0, and the group is not counted in ``func``.
+``scan_en`` are on the south edge. ``func`` holds ``scan_en`` at 0 at both
+levels. In ``scan_shift`` the ``scan_en`` port has an input delay of
+5,000 ps, half the shift period, and the cluster pins have a budget of
+7,500 ps, so the top's wiring may take up to 2,500 ps and each cluster has
+the last quarter of the period to its SE pins. Inside the block the
+boundary check counts ``scan_en`` in ``scan_shift``, with its latest
+arrival at the cluster pins at SS against 7,500 ps and its earliest at FF
+against 0 ps (``make boundary-budgets``, hierarchy checks).
 
 
 Power
@@ -403,10 +406,41 @@ confirmed that ``exu.gds`` holds the cluster's 190 cells with the geometry of
 298,719 leaf cells), found every loaded net annotated in all six parasitic
 files, and read all four constraint files without a warning.
 
-The models were timed by sta at SS in a wrapper that places the block alone,
-with the level's ``func`` constraints, and compared with the worst setup
-slack on a port path of the level's sign-off run. The results of the
-hand-off of release 1.7 are listed below.
+Each model is timed by sta in a wrapper that places the block alone, with
+the level's ``func`` constraints and the clock arrivals written beside the
+model. The cluster's model is compared at SS with the worst setup slack on
+a port path of the cluster's sign-off run, to within 50 ps. Its input
+values are taken at the 80 ps slew that the top may deliver, so it is not
+compared port by port.
+
+``write_timing_model`` keeps no derate in a setup or hold value. The top's
+model therefore takes each of these values again from the derated timing of
+its own session, with each input behind the sign-off driver
+``BUFx2_ASAP7_75t_R``, as the cluster's views do. The driver's own delay is
+left out, since the chip counts its own driver. The clock-to-output delays
+stay as written, without the derates, because the chip's cell derates apply
+to them as at sign-off. Each clock-to-output arc holds a single delay, that
+of the output's latest path. The chip's hold timing at an output therefore
+takes that path less the early derate, where sign-off takes the output's
+earliest path, and the model's hold slack at an output can read high.
+
+The top's model is then checked port by port at SS, TT and FF. For every
+port, the worst setup slack and the worst hold slack on the model are
+compared with the worst slacks of the same port in the top's sign-off run
+at the same corner. The sign-off figures are timed again on that run's
+database, extraction and Liberty list, and they must agree with the run's
+own list of endpoint slacks. The check fails on a difference of more than
+10 ps either way, on a port that has a path on one side only, and on any
+input it cannot read. The tolerance lies below the top's setup margin at
+sign-off, which is 23.3 ps in route 20. It is larger than the hold margin
+at FF, which is 4.3 ps in route 20. For each corner, ``make handoff-check``
+reports the worst setup and hold slack of the model and of sign-off, and
+the largest difference with its port.
+
+Release 1.7 was handed off before this check. Its check compared the worst
+setup slack on a port path at SS alone, with the values that
+``write_timing_model`` wrote, and allowed 50 ps. Its results are listed
+below.
 
 =============== ============ ============ =========== ============
 Model           Model (ps)   Sign-off     Difference  Inputs with
@@ -416,19 +450,10 @@ exu_cluster, SS -5.3         +1.3         -6.6        721
 exu, SS         +52.4        +23.3        +29.1       567
 =============== ============ ============ =========== ============
 
-The top's model reads high at its inputs for two reasons.
-``write_timing_model`` keeps no derate in a setup value, so an input path
-loses the 5% derate on the block's own part of it, and the model is written
-from ideal edges, where sign-off drives every port, the clocks too, from a
-``BUFx2_ASAP7_75t_R``. On release 1.1's top the ten worst ports at sign-off
-were all inputs, and the model read 42.0 to 54.3 ps above sign-off on them.
-That port-by-port comparison was not repeated on releases 1.5 to 1.7. The
-cluster's model is the flow's view, which carries the derated setup values.
-The check compares the worst slacks alone and allows 50 ps, so it passes on
-the top although single inputs can differ by more. The chip should therefore time
-the block flat. A change of the budgets without a new sign-off run fails
-the check. Hold was not compared, and the TT and FF models were not timed
-against sign-off.
+On release 1.1's top the ten worst ports at sign-off were all inputs, and
+that model read 42.0 to 54.3 ps above sign-off on them. The chip should
+time the block flat until a hand-off passes the port check at every
+corner. A change of the budgets without a new sign-off run fails the check.
 
 The models are abstract views. The top's model holds the clusters through
 their own models, and no model covers ``scan_shift``.
@@ -467,10 +492,13 @@ Merged GDS               the standard cells used by both levels hold      hand-o
 The partition budgets are no longer an open item. In release 1.7 the
 boundary check passes at SS and FF, and every port group of the clusters
 that is timed in ``func`` is within its budget (``make boundary-budgets``,
-hierarchy checks). The ``scan_en`` and ``scan_out`` groups are not counted
-in ``func``, as section `Scan`_ states. Flat timing of the linked hierarchy
-passes in both modes at SS and FF (``make flat-timing``, hierarchy checks).
-Its worst slacks are listed below.
+hierarchy checks). Release 1.7's constraints held ``scan_en`` at 0 in the
+top's ``func`` mode and at 1 in ``scan_shift``, so no mode timed it and the
+groups of the scan ports were not counted. The boundary check now counts
+``scan_en`` in ``scan_shift``, as section `Scan`_ states. Flat timing of the
+linked hierarchy passes in both modes at SS and FF (``make flat-timing``,
+hierarchy checks). Its worst slacks are listed below. The ``scan_shift``
+figures of release 1.7 do not cover the paths of ``scan_en``.
 
 ========== ====== ================ ===============
 Mode       Corner Setup (ps)       Hold (ps)
@@ -491,6 +519,6 @@ The following views and figures rest on estimates.
 - The three parasitic files of a level come from the kit's single
   extraction model and are not corner extractions.
 - The models and abstracts are the abstract views described in section
-  `Read-back`_, with the input margin stated there.
+  `Read-back`_, with the comparison against sign-off stated there.
 - The clusters' power in the top's IR run is that of cluster run 17, not of
   each placement's own activity.

@@ -7,6 +7,7 @@ HANDOFF_DIR           ?= build/handoff
 HANDOFF_CORNERS       := SS TT FF
 HANDOFF_THREADS       := 4
 HANDOFF_TOLERANCE_PS  := 50
+HANDOFF_PORT_TOLERANCE_PS := 10
 
 HANDOFF_WORK          := $(HANDOFF_DIR)/work
 HANDOFF_LOGS          := $(HANDOFF_DIR)/logs
@@ -167,12 +168,14 @@ $(HANDOFF_DIR)/lib/exu_cluster_%.insertion: $(HANDOFF_CLUSTER_FINAL).odb $(HANDO
 	    HANDOFF_INSERTION=$@ HANDOFF_OUT=$@)
 
 # The top is timed on its own parasitics and the cluster's model of the
-# same corner.
+# same corner. Its setup and hold values are taken again with the derates
+# and behind the sign-off driver that the full constraints name.
 $(HANDOFF_DIR)/lib/exu_%.lib $(HANDOFF_DIR)/lib/exu_%.insertion: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_DIR)/spef/exu_%.spef \
-        $(HANDOFF_DIR)/lib/exu_cluster_%.lib $(HANDOFF_WORK)/exu.model.sdc $(HANDOFF_VIEWS_TCL)
+        $(HANDOFF_DIR)/lib/exu_cluster_%.lib $(HANDOFF_WORK)/exu.model.sdc constraints/exu.func.sdc $(HANDOFF_VIEWS_TCL)
 	$(call handoff_session,lib_exu_$*,HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_ODB=$< \
 	    HANDOFF_LIBERTY="$(call corner_liberty,$*) $(HANDOFF_DIR)/lib/exu_cluster_$*.lib" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/exu_$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/exu.model.sdc \
+	    HANDOFF_PORT_SDC=constraints/exu.func.sdc \
 	    HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$*.insertion HANDOFF_OUT=$(HANDOFF_DIR)/lib/exu_$*.lib)
 
 # ============================================================================
@@ -203,17 +206,36 @@ $(HANDOFF_DIR)/cells/%.txt: $(CELLS_DIR)/%.txt
 # ============================================================================
 # Each view is read by a tool other than the one that wrote it: KLayout for
 # the layout and the abstracts, sta for the netlists, parasitics, models and
-# constraints. Each model is timed at SS against the worst port path of its
-# level's sign-off run, to within 50 ps. A model reads high on its inputs
-# for two reasons: write_timing_model keeps no derate in a setup value, and
-# the models are written from ideal edges, where sign-off drives every port
-# from a BUFx2. On the top's worst inputs the two come to about 45 ps.
+# constraints. The cluster's model is timed at SS against the worst port
+# path of the cluster's sign-off run, to within 50 ps, since its input
+# values are taken at the 80 ps slew that the top may deliver.
+# The top's model is timed at SS, TT and FF, and each port's worst setup and
+# hold slack is held against the same port in the top's sign-off run, to
+# within 10 ps either way, below the top's setup margin at sign-off (23.3 ps
+# in release 1.7). The sign-off figures are taken again from the run's own
+# database and extraction by the slacks view, one session a corner, within
+# the verdict, so that a sign-off run without figures fails that verdict
+# alone.
 HANDOFF_SIGNOFF_exu_cluster := $(CLUSTER_SIGNOFF)/timing/func/SS/sta.tsv
 HANDOFF_SIGNOFF_exu         := $(TOP_SIGNOFF)/timing/func/SS/sta.tsv
 HANDOFF_BELOW_exu_cluster   := $(HANDOFF_PAYLOAD)
 HANDOFF_BELOW_exu            = $(HANDOFF_DIR)/lib/exu_cluster_$(1).lib
 HANDOFF_INSIDE_exu_cluster  := fakeregfile_32x46 1 model
 HANDOFF_INSIDE_exu          := exu_cluster 6 model
+
+# The sign-off run's port slacks of one corner: $(call handoff_slacks,CORNER)
+handoff_slacks = $(call handoff_session,slacks_exu_$(1),HANDOFF_VIEW=slacks HANDOFF_CORNER=$(1) \
+                     HANDOFF_ODB=$(TOP_SIGNOFF)/layout/final.odb HANDOFF_SIGNOFF=$(TOP_SIGNOFF) \
+                     HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_OUT=$(HANDOFF_WORK)/exu_$(1).slacks)
+
+# The top's model of one corner against those slacks:
+# $(call handoff_ports,CORNER,MODEL)
+handoff_ports = HANDOFF_CHECK=ports HANDOFF_CORNER=$(1) \
+                    HANDOFF_LIBERTY="$(call corner_liberty,$(1)) $(HANDOFF_PAYLOAD) $(2)" \
+                    HANDOFF_NETLIST=$(HANDOFF_WORK)/exu_wrapper.v HANDOFF_TOP=exu_wrapper HANDOFF_CHILDREN="exu 1 model" \
+                    HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$(1).insertion \
+                    HANDOFF_SLACKS=$(HANDOFF_WORK)/exu_$(1).slacks HANDOFF_TOLERANCE_PS=$(HANDOFF_PORT_TOLERANCE_PS) \
+                    $(HANDOFF_STA)
 
 $(HANDOFF_WORK)/%_wrapper.v: $(HANDOFF_DIR)/netlist/%.v scripts/handoff_files.py
 	$(HANDOFF_FILES) wrapper $< --out $@
@@ -236,13 +258,16 @@ handoff-check: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	$(call handoff_verdict,spef_$(level)_$(corner),HANDOFF_CHECK=spef \
 	    HANDOFF_LIBERTY="$(call corner_liberty,$(corner)) $(call HANDOFF_BELOW_$(level),$(corner))" \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(level).v HANDOFF_TOP=$(level) \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(level)_$(corner).spef $(HANDOFF_STA)) || failed=1;) \
-	$(call handoff_verdict,timing_$(level),HANDOFF_CHECK=timing \
-	    HANDOFF_LIBERTY="$(call corner_liberty,SS) $(HANDOFF_PAYLOAD) $(HANDOFF_DIR)/lib/$(level)_SS.lib" \
-	    HANDOFF_NETLIST=$(HANDOFF_WORK)/$(level)_wrapper.v HANDOFF_TOP=$(level)_wrapper \
-	    HANDOFF_CHILDREN="$(level) 1 model" HANDOFF_SDC=constraints/$(level).func.sdc \
-	    HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/$(level)_SS.insertion HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_$(level)) \
-	    HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(HANDOFF_STA)) || failed=1;) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(level)_$(corner).spef $(HANDOFF_STA)) || failed=1;)) \
+	$(call handoff_verdict,timing_exu_cluster,HANDOFF_CHECK=timing \
+	    HANDOFF_LIBERTY="$(call corner_liberty,SS) $(HANDOFF_PAYLOAD) $(HANDOFF_DIR)/lib/exu_cluster_SS.lib" \
+	    HANDOFF_NETLIST=$(HANDOFF_WORK)/exu_cluster_wrapper.v HANDOFF_TOP=exu_cluster_wrapper \
+	    HANDOFF_CHILDREN="exu_cluster 1 model" HANDOFF_SDC=constraints/exu_cluster.func.sdc \
+	    HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_cluster_SS.insertion HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_exu_cluster) \
+	    HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(HANDOFF_STA)) || failed=1; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	$(call handoff_verdict,ports_exu_$(corner),( $(call handoff_slacks,$(corner)) && \
+	    $(call handoff_ports,$(corner),$(HANDOFF_DIR)/lib/exu_$(corner).lib) )) || failed=1;) \
 	$(call handoff_verdict,netlist_exu_flat,HANDOFF_CHECK=netlist \
 	    HANDOFF_LIBERTY="$(call corner_liberty,SS) $(HANDOFF_PAYLOAD)" \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/exu_flat.v HANDOFF_TOP=exu \
@@ -254,7 +279,8 @@ handoff-check: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 # ============================================================================
 # Each read-back must fail on an input spoilt in the way it guards against,
 # with the finding made for it. The spoilt layouts are copies in the cases
-# folder; the hand-off itself is never touched.
+# folder; the hand-off itself is never touched. The port check's cases read the
+# sign-off slacks that handoff-check wrote into the work folder.
 handoff_expect = if $(1) > $(HANDOFF_CASES)/case.log 2>&1; then echo "CASE must fail: $(1)"; exit 1; fi; \
                  grep -q -e '$(2)' $(HANDOFF_CASES)/case.log || \
                  { echo "CASE failed without '$(2)': $(1)"; exit 1; }; \
@@ -292,6 +318,12 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_SS.insertion \
 	    HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_exu) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	    $(HANDOFF_STA),clock clk has no clock tree path)
+	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS.lib load_size --shift 25 \
+	    $(HANDOFF_CASES)/exu_SS_shifted.lib
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_shifted.lib),load_size.[0-9]*. model)
+	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS.lib load_size --drop \
+	    $(HANDOFF_CASES)/exu_SS_dropped.lib
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_dropped.lib),load_size.[0-9]*. has no model path)
 	$(PYTHON) tests/cases/port_timing_port_dropped.py constraints/exu.func.sdc $(HANDOFF_CASES)/exu.func.sdc
 	$(call handoff_expect,$(MAKE) --no-print-directory port-timing PORT_TIMING_SDC=$(HANDOFF_CASES)/exu.func.sdc,\
 	    load_signed.* has no set_input_delay -max)

@@ -3,8 +3,8 @@
 # Hand-off netlists, parasitics, models and constraints read back
 # ----------------------------------------------------------------------------
 
-# Run by sta from scripts/handoff.mk. HANDOFF_CHECK is netlist, spef, sdc or
-# timing; HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
+# Run by sta from scripts/handoff.mk. HANDOFF_CHECK is netlist, spef, sdc,
+# timing or ports; HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
 # HANDOFF_TOP give the design. The parasitic check shares flat timing's
 # test for loaded pins without parasitics; the procedures below replace its
 # messages.
@@ -149,10 +149,10 @@ if {$::env(HANDOFF_CHECK) eq "sdc"} {
 # sta takes that register's late arrival for a setup budget and its early
 # arrival for a hold budget, on inputs and outputs alike, so every input
 # delay is moved later and every output delay earlier by the same arrival.
-if {$::env(HANDOFF_CHECK) ne "timing"} { fail "unknown check $::env(HANDOFF_CHECK)" }
-require_files {HANDOFF_INSERTION HANDOFF_SIGNOFF}
+if {$::env(HANDOFF_CHECK) ni {timing ports}} { fail "unknown check $::env(HANDOFF_CHECK)" }
+require_files {HANDOFF_INSERTION}
 require {HANDOFF_TOLERANCE_PS HANDOFF_CHILDREN}
-set check "timing [file tail [lindex $::env(HANDOFF_LIBERTY) end]]"
+set check "$::env(HANDOFF_CHECK) [file tail [lindex $::env(HANDOFF_LIBERTY) end]]"
 
 set insertion {}
 set handle [open $::env(HANDOFF_INSERTION)]
@@ -213,8 +213,145 @@ foreach line [split $text "\n"] {
     if {[regexp {(?i)warning|error} $line]} { fail $line }
 }
 
+# ============================================================================
+# Model timing against the sign-off run, port by port
+# ============================================================================
+# Each port's worst setup and hold slack on the model against the same port
+# in the sign-off run's timing of this corner (HANDOFF_SLACKS, written by
+# the slacks view). A port timed on one side only fails, as does any
+# difference beyond the tolerance, in either direction.
+proc figure {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : "-"}
+}
+
+if {$::env(HANDOFF_CHECK) eq "ports"} {
+    require_files {HANDOFF_SLACKS}
+    require {HANDOFF_CORNER}
+    set corner    $::env(HANDOFF_CORNER)
+    set tolerance $::env(HANDOFF_TOLERANCE_PS)
+    set file      $::env(HANDOFF_SLACKS)
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {![regexp {^# port slacks, corner (\S+), run (\S+),} [lindex $lines 0] -> listed_corner run]} {
+        fail "unparsed head of $file: [lindex $lines 0]"
+    }
+    if {$listed_corner ne $corner} { fail "$file holds the figures of $listed_corner, not of $corner" }
+    set signoff {}
+    foreach line [lrange $lines 1 end] {
+        if {[catch {llength $line} count] || $count != 4 || [lindex $line 1] ni {input output}} {
+            fail "unparsed line in $file: $line"
+        }
+        foreach value [lrange $line 2 3] {
+            if {$value ne "-" && ![string is double -strict $value]} { fail "unparsed line in $file: $line" }
+        }
+        dict set signoff [lindex $line 0] [lrange $line 1 3]
+    }
+    if {![dict size $signoff]} { fail "no port in $file" }
+
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach pin [$clock sources] { lappend sources [get_full_name $pin] }
+    }
+    set model {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $sources} continue
+        if {![dict exists $signoff $name]} { fail "port $name of the model has no sign-off figures in $file" }
+        if {[get_property $port direction] ne [lindex [dict get $signoff $name] 0]} {
+            fail "port $name is an [get_property $port direction] of the model and an [lindex [dict get $signoff $name] 0] at sign-off"
+        }
+        if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+            dict set model $name {- -}
+        } else {
+            dict set model $name [list [figure [get_property $port slack_max]] [figure [get_property $port slack_min]]]
+        }
+    }
+    dict for {name figures} $signoff {
+        if {![dict exists $model $name]} { fail "port $name of the sign-off run is not on the model" }
+    }
+
+    # differences by kind
+    set summary {}
+    set failed 0
+    foreach kind {setup hold} at {0 1} {
+        set rows {}
+        set outside {}
+        dict for {name figures} $signoff {
+            set listed [lindex $figures $at+1]
+            set timed  [lindex [dict get $model $name] $at]
+            if {$listed eq "-" && $timed eq "-"} continue
+            if {$timed eq "-"} {
+                lappend outside [list 1e9 "$name has no model path, sign-off [format %+.1f $listed] ps"]
+                continue
+            }
+            if {$listed eq "-"} {
+                lappend outside [list 1e9 "$name has no sign-off path, model [format %+.1f $timed] ps"]
+                continue
+            }
+            set difference [expr {$timed - $listed}]
+            lappend rows [list $name $listed $timed $difference]
+            if {abs($difference) > $tolerance} {
+                lappend outside [list [expr {abs($difference)}] \
+                    [format "%s model %+.1f ps, sign-off %+.1f ps, %+.1f ps" $name $timed $listed $difference]]
+            }
+        }
+        if {![llength $rows]} { fail "no port timed for $kind on both sides" }
+        set by_signoff [lsort -real -index 1 $rows]
+        set by_model   [lsort -real -index 2 $rows]
+        set by_size    [lsort -real -decreasing -command {apply {{a b} {
+            expr {abs([lindex $a 3]) < abs([lindex $b 3]) ? -1 : abs([lindex $a 3]) > abs([lindex $b 3])}
+        }}} $rows]
+        set outside [lmap item [lsort -real -decreasing -index 0 $outside] { lindex $item 1 }]
+        dict set summary $kind [list [llength $rows] $by_signoff $by_model $by_size $outside]
+    }
+
+    puts "Model [file tail [lindex $::env(HANDOFF_LIBERTY) end]] against sign-off run $run at $corner, ps, tolerance $tolerance ps"
+    puts [format "%-6s %6s %10s %10s %12s  %-24s %8s" kind ports sign-off model difference "at port" outside]
+    dict for {kind values} $summary {
+        lassign $values count by_signoff by_model by_size outside
+        lassign [lindex $by_size 0] largest - - difference
+        puts [format "%-6s %6d %+10.1f %+10.1f %+12.1f  %-24s %8d" $kind $count \
+            [lindex $by_signoff 0 1] [lindex $by_model 0 2] $difference $largest [llength $outside]]
+    }
+    dict for {kind values} $summary {
+        lassign $values count by_signoff by_model by_size outside
+        puts ""
+        puts "Largest $kind differences"
+        foreach row [lrange $by_size 0 9] {
+            lassign $row name listed timed difference
+            puts [format "  %-28s sign-off %+8.1f  model %+8.1f  %+7.1f" $name $listed $timed $difference]
+        }
+        if {[llength $outside]} {
+            puts "$kind outside the tolerance, [llength $outside] ports"
+            foreach line [lrange $outside 0 19] {
+                puts "  $line"
+            }
+        }
+    }
+    puts ""
+    dict for {kind values} $summary {
+        lassign $values count by_signoff by_model by_size outside
+        lassign [lindex $by_size 0] largest - - difference
+        set figures [format "worst %+.1f ps against %+.1f ps at sign-off, largest difference %+.1f ps at %s" \
+            [lindex $by_model 0 2] [lindex $by_signoff 0 1] $difference $largest]
+        if {[llength $outside]} {
+            set failed 1
+            puts "FAIL handoff $check $kind at $corner: [llength $outside] ports outside $tolerance ps of sign-off\
+                  or timed on one side only, first [lindex $outside 0]; $figures"
+        } else {
+            puts "PASS handoff $check $kind at $corner: $count ports within $tolerance ps of sign-off, $figures"
+        }
+    }
+    exit $failed
+}
+
+# ============================================================================
+# Worst port path against the sign-off run
+# ============================================================================
 # The sign-off figure is its worst setup slack on a path that starts or ends
 # at a port, the only paths a model holds.
+require_files {HANDOFF_SIGNOFF}
 set handle [open $::env(HANDOFF_SIGNOFF)]
 set ports {}
 foreach line [split [read $handle] "\n"] {

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Run by openroad from scripts/handoff.mk, one view a session. HANDOFF_VIEW
-# is spef, lef, facts, model or insertion, HANDOFF_ODB the database and
-# HANDOFF_OUT the file to write.
+# is spef, lef, facts, slacks, model or insertion, HANDOFF_ODB the database
+# and HANDOFF_OUT the file to write.
 
 proc fail {message} {
     puts "FAIL handoff $::view: $message"
@@ -99,6 +99,145 @@ if {$view eq "facts"} {
 }
 
 # ============================================================================
+# Port slacks of the sign-off run, one corner
+# ============================================================================
+# The worst setup and hold slack at each port, for the model check. The
+# sign-off run lists only the worst path of each endpoint, which names an
+# input only where it starts that path, so the block is timed again here as
+# the run's timing session of this corner times it: its database,
+# extraction and Liberty list, the constraints, and the extraction read
+# again after them. The figures must agree with the run's own list: the
+# same worst slacks, the same slack at every output it lists, and no input
+# above the slack of a path that it lists from that input.
+if {$view eq "slacks"} {
+    require {HANDOFF_SIGNOFF HANDOFF_SDC HANDOFF_CORNER}
+    set corner $::env(HANDOFF_CORNER)
+    set folder $::env(HANDOFF_SIGNOFF)/timing/func/$corner
+    set spef   $::env(HANDOFF_SIGNOFF)/parasitics/$corner.spef
+    set helper /opt/signoff/sdc.tcl
+    foreach file [list $folder/sta.tcl $folder/sta.tsv $spef $::env(HANDOFF_SDC) $helper] {
+        if {![file readable $file]} { fail "no $file" }
+    }
+    source [file join [file dirname [info script]] signoff_libs.tcl]
+    set libs [signoff_libs $folder/sta.tcl]
+    foreach liberty $libs {
+        if {![file readable $liberty]} { fail "no $liberty, read by $folder/sta.tcl" }
+    }
+    set divider [lindex [regexp -inline -line {^\*DIVIDER\s+(\S)\s*$} [exec head -c 4096 $spef]] 1]
+    if {$divider eq ""} { fail "no *DIVIDER line at the head of $spef" }
+
+    suppress_message STA 1212
+    foreach liberty $libs {
+        read_liberty $liberty
+    }
+    read_db $::env(HANDOFF_ODB)
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+    source $helper
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+    set_cmd_units -time ps
+
+    # every port but the clocks
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach pin [$clock sources] { lappend sources [get_full_name $pin] }
+    }
+    set figures {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$direction in {power ground} || $name in $sources} continue
+        if {$direction ni {input output}} { fail "port $name is $direction" }
+        set slacks {}
+        foreach side {max min} {
+            set slack [get_property $port slack_$side]
+            lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "-"}]
+        }
+
+        # A port held by case analysis starts no timed path, though the
+        # timer can still give its pin a slack.
+        if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+            set slacks {- -}
+        }
+        dict set figures $name [list $direction {*}$slacks]
+    }
+    if {[dict size $figures] < 2} { fail "only [dict size $figures] ports" }
+
+    # against the run's own list
+    set handle [open $folder/sta.tsv]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set listed 0
+    set worst {}
+    set disagree {}
+    foreach line $lines {
+        set fields [split $line "\t"]
+        set kind [lindex $fields 0]
+        if {$kind eq "worst"} {
+            if {[llength $fields] != 3 || [lindex $fields 1] ni {max min} || ![string is double -strict [lindex $fields 2]]} {
+                fail "unparsed line in $folder/sta.tsv: $line"
+            }
+            dict set worst [lindex $fields 1] [expr {[lindex $fields 2] * 1000.0}]
+            continue
+        }
+        if {$kind ne "slack"} continue
+        if {[llength $fields] != 7 || [lindex $fields 1] ni {max min} || [lindex $fields 3] ni {0 1}
+                || ![string is double -strict [lindex $fields 4]]} {
+            fail "unparsed line in $folder/sta.tsv: $line"
+        }
+        lassign $fields - side role at_port slack endpoint startpoint
+        set slack [expr {$slack * 1000.0}]
+        set at [expr {$side eq "max" ? 1 : 2}]
+        if {$at_port} {
+            if {![dict exists $figures $endpoint]} { fail "sign-off lists port $endpoint, which is not timed here" }
+            set figure [lindex [dict get $figures $endpoint] $at]
+            incr listed
+            if {$figure eq "-" || abs($figure - $slack) > 0.05} {
+                lappend disagree "$role at $endpoint: [format %.3f $slack] ps listed, $figure ps here"
+            }
+        }
+        if {[dict exists $figures $startpoint]} {
+            set figure [lindex [dict get $figures $startpoint] $at]
+            incr listed
+            if {$figure eq "-" || $figure > $slack + 0.05} {
+                lappend disagree "$role from $startpoint: [format %.3f $slack] ps listed, $figure ps here"
+            }
+        }
+    }
+    foreach side {max min} {
+        if {![dict exists $worst $side]} { fail "no worst $side slack in $folder/sta.tsv" }
+        set here [expr {[sta::worst_slack_cmd $side] * 1e12}]
+        if {abs($here - [dict get $worst $side]) > 0.05} {
+            lappend disagree [format "worst %s slack: %.3f ps listed, %.3f ps here" $side [dict get $worst $side] $here]
+        }
+    }
+    if {!$listed} { fail "no port path in $folder/sta.tsv" }
+    if {[llength $disagree]} {
+        fail "[llength $disagree] figures disagree with $folder/sta.tsv, first [lindex $disagree 0]"
+    }
+
+    set handle [open $out w]
+    puts $handle "# port slacks, corner $corner, run $::env(HANDOFF_SIGNOFF), ps: setup and hold, - where no path is timed"
+    dict for {name values} $figures {
+        puts $handle [format "%-28s %-6s %s %s" $name {*}$values]
+    }
+    close $handle
+    puts "Port slacks of [dict size $figures] ports at $corner, in agreement with $listed port figures of $folder/sta.tsv"
+    exit
+}
+
+# ============================================================================
 # Liberty model and clock insertion, one corner
 # ============================================================================
 # Only this corner's libraries are loaded (for the top, the cluster's model
@@ -145,3 +284,164 @@ foreach clock [all_clocks] {
         [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] [get_full_name $reference]]
 }
 close $handle
+
+if {$view ne "model"} exit
+
+# ============================================================================
+# Setup and hold values with the derates
+# ============================================================================
+# write_timing_model leaves the 5% derates out of every setup and hold
+# value and takes every input from an ideal edge. For these two reasons
+# release 1.7's model of the top read its worst inputs 29 ps optimistic at
+# SS. Each value is taken again from this session's derated timing, as
+# the cluster's views are (flow/exu_cluster/abstract.tcl): the library's
+# setup or hold time, the capture clock's arrival at its register, and the
+# delay from the port. The clock-to-output delays keep the values written,
+# without the derates, since the chip's own cell derates apply to them, as
+# they do at sign-off, and to no setup or hold value.
+require {HANDOFF_PORT_SDC}
+set handle [open $::env(HANDOFF_SDC)]
+set sdc_text [read $handle]
+close $handle
+set handle [open $::env(HANDOFF_PORT_SDC)]
+set port_text [read $handle]
+close $handle
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> setup_uncertainty] ||
+    ![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> hold_uncertainty]} {
+    fail "no setup and hold uncertainty in $::env(HANDOFF_SDC)"
+}
+
+# setup and hold groups by pin, clock pin and check
+set handle [open $out]
+set lines [split [read $handle] "\n"]
+close $handle
+set groups {}
+set pin ""
+set related ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set related ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*((setup|hold)_(rising|falling))\s*;} $line -> check]} {
+        if {$pin eq "" || $related eq ""} { fail "$check group outside a pin or without a related pin, after pin '$pin'" }
+        dict set groups [list $pin $related $check] 1
+    }
+}
+if {![dict size $groups]} { fail "no setup or hold group in $out" }
+
+set ports {}
+foreach port [all_inputs] {
+    dict set ports [get_full_name $port] $port
+}
+set clocks {}
+foreach clock [all_clocks] {
+    foreach source [$clock sources] { dict set clocks [get_full_name $source] $clock }
+}
+
+# Each input is timed twice, from an ideal edge and then behind the
+# sign-off driver, so that each value holds the slew of that driver at the
+# port. The driver's own delay stays out, as the chip counts its own: the
+# step from the port to its first load is taken from the ideal timing, and
+# the rest of the path from the driven one.
+if {![regexp {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $port_text -> driver driver_pin]} {
+    fail "no set_driving_cell in $::env(HANDOFF_PORT_SDC)"
+}
+set steps  {}
+set values {}
+foreach drive {ideal driven} {
+    if {$drive eq "driven"} {
+        set_driving_cell -lib_cell $driver -pin $driver_pin [all_inputs -no_clocks]
+    }
+    foreach key [dict keys $groups] {
+        lassign $key name related check
+        if {![dict exists $clocks $related]} { fail "$check of $name is related to $related, which starts no clock" }
+        if {![dict exists $ports $name]} { fail "$check of $name, which is no input of $design" }
+        set clock  [dict get $clocks $related]
+        set period [get_property $clock period]
+        lassign [split $check _] kind capture
+        set side [expr {$kind eq "setup" ? "max" : "min"}]
+        set to   [expr {$capture eq "rising" ? "-rise_to" : "-fall_to"}]
+        foreach edge {rise fall} {
+            set paths [find_timing_paths -${edge}_from [dict get $ports $name] $to $clock -path_delay $side -group_path_count 1]
+            if {![llength $paths]} continue
+            set path   [lindex $paths 0]
+            set points [get_property $path points]
+            if {[llength $points] < 2} { fail "$check of $name ($edge): a path without a load" }
+            set load   [get_full_name [get_property [lindex $points 1] pin]]
+            set start  [get_property [lindex $points 0] arrival]
+            set first  [get_property [lindex $points 1] arrival]
+            set last   [get_property [lindex $points end] arrival]
+            set at     [list $name $related $check $edge]
+            if {$drive eq "ideal"} {
+                dict set steps $at [list $load [expr {$first - $start}]]
+                continue
+            }
+            if {![dict exists $steps $at] || [lindex [dict get $steps $at] 0] ne $load} {
+                fail "$check of $name ($edge): the driven path leaves the port through $load, the ideal one does not"
+            }
+            set delay    [expr {[lindex [dict get $steps $at] 1] + $last - $first}]
+            set required [expr {[$path data_required_time] * 1e12}]
+            set latency  [expr {[$path target_clk_delay] * 1e12}]
+            set margin   [expr {[$path margin] * 1e12}]
+
+            # The required time less these must leave the capture edge and
+            # the uncertainty alone. A reconvergence credit or another term
+            # left in it would be missing from the value.
+            if {$kind eq "setup"} {
+                set edge_time [expr {$required - $latency + $margin + $setup_uncertainty}]
+                set value [expr {$margin - $latency + $delay}]
+            } else {
+                set edge_time [expr {$required - $latency - $margin - $hold_uncertainty}]
+                set value [expr {$margin + $latency - $delay}]
+            }
+            set cycles [expr {($edge_time - [[$path target_clk_edge] time] * 1e12) / $period}]
+            if {abs($cycles - round($cycles)) * $period > 0.01} {
+                fail [format "%s of %s (%s): capture edge at %.3f ps, off the edges of %s" \
+                    $check $name $edge $edge_time [get_name $clock]]
+            }
+            dict set values $at $value
+        }
+    }
+}
+
+set kept    {}
+set pin     ""
+set related ""
+set check   ""
+set edge    ""
+set changed 0
+set missing {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+        set check ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set related ""
+        set check ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> check]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\s*\(([^\)]*)\)} $line -> edge template]} {
+        if {$template ne "scalar"} { fail "$check of $pin has a $template table, not a single value" }
+    } elseif {[regexp {^(setup|hold)_} $check] && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+        set key [list $pin $related $check $edge]
+        if {[dict exists $values $key]} {
+            set line [format "%s%.5f%s" $head [dict get $values $key] $tail]
+            incr changed
+        } else {
+            lappend missing $key
+        }
+    }
+    lappend kept $line
+}
+if {[llength $missing]} {
+    fail "[llength $missing] setup and hold values without a derated path, first [lindex $missing 0]"
+}
+set handle [open $out w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+puts "Took $changed setup and hold values of [dict size $groups] groups from the derated timing, behind $driver."

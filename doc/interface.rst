@@ -52,7 +52,8 @@ Port          Dir   Width Edge  Budget         Description
                                                low
 ``axi_rst_n`` in    1     west  input 1250 on  AXI reset, synchronous, active
                                 ``axi_clk``    low
-``scan_en``   in    1     south input 625      scan shift enable
+``scan_en``   in    1     south input 5000 in  scan shift enable, held at 0
+                                ``scan_shift`` in ``func``
 ``scan_in``   in    27    south input 625      chain inputs: cluster c at
                                                [c*4 +: 4], ``clk`` chains 24
                                                and 25, ``axi_clk`` chain 26
@@ -181,8 +182,9 @@ Port                     Dir   Width Budget       Description
 ``clk``                  in    1     \-           core clock
 ``rst_n``                in    1     input 400    core reset, already registered
                                                   by the top
-``scan_en``              in    1     input 625    drives the SE pin of every
-                                                  clock gate
+``scan_en``              in    1     input 7500   drives the SE pin of every
+                                     in scan      scan flop and clock gate, held
+                                     shift        at 0 in ``func``
 ``scan_in``              in    4     input 625    chain inputs (unused in RTL)
 ``scan_out``             out   4     output 625   chain outputs (tied 0 in RTL)
 ``cluster_enable``       in    1     input 400    from the register block
@@ -401,10 +403,11 @@ Scheduler Contract
 ==================
 
 The scheduler must keep the rules below. The testbench's scheduler asserts
-every one of them in every run except ``contract_break``. In the rules, acc(X)
-is the edge at which the issue of operation X is accepted and cl(X) is its
-cluster. Y reads a live tag t whose value was produced by X. A used source is a
-source that the opcode and ``use_imm`` use.
+every one of them in every run except ``contract_break`` and the ``hold_*``
+runs that break them. In the rules, acc(X) is the edge at which the issue of
+operation X is accepted and cl(X) is its cluster. Y reads a live tag t whose
+value was produced by X. A used source is a source that the opcode and
+``use_imm`` use.
 
 Every rule counts from acceptance edges and from the scheduler's own issue
 record. The scheduler's outputs for cycle k (``issue_*`` and ``dispatch_*``)
@@ -488,7 +491,9 @@ speculative and c did not hold in cycle k-1, so no operation is held twice.
 ``result_valid`` for an operation X is high in cycle acc(X) + 4, or
 acc(X) + 5 if X is late, and a chain that alternates clusters runs at one
 operation per two cycles under C5. The outcome of breaking a rule is given
-below. The ``contract_break`` run breaks C5, C6 and C8 to C10 on purpose.
+below. The ``contract_break`` run breaks C5, C6 and C8 to C10 on purpose, and
+the ``hold_*`` runs break C5, C9 and C10 in the ways that the rows C5/C6, C9
+and C10 describe.
 
 ======== ====================================================================
 Rule     Outcome when broken
@@ -718,42 +723,76 @@ clock period is set by ``+period_ns`` (1.25), and ``axi_clk`` runs at twice the
 period with rising edges aligned. Every run ends with the line ``BENCH PASS``
 when it passes. The runs are listed below.
 
-================== ===========================================================
-Run                Checks
-================== ===========================================================
-``workload``       sustained issue on all six clusters with both load ports
-                   busy, every result against the reference model
-``idle``           clusters idle and AXI quiet, for the idle power activity
-``chains``         dependent chains at the earliest legal issue, local and
-                   across at least three clusters
-``contract_break`` contract rules C5, C6 and C8 broken on purpose (data only),
-                   a tag reused one edge early (C9, the OR read back from
-                   the copy that took both writes) and a reader of the old
-                   value at the new producer's edge (C10, held twice, the new
-                   value), every payload entry of every cluster issued with a
-                   same-edge reader in another cluster, and entries kept
-                   through core resets of 5, 15 and 40 cycles, written by the
-                   last dispatch before the reset or up to twelve edges before
-                   it with writes to other entries in between; and a second
-                   ``exu_cluster`` beside the design, driven at its own ports,
-                   whose register file must take a spine or load write only
-                   when it was announced the cycle before, since its entry
-                   clock gate is closed otherwise
-``reset_core``     ``rst_n`` alone in mid-traffic, with AXI transfers and a
-                   debug read in flight, and an access in the first cycle after
-                   release
-``reset_axi``      ``axi_rst_n`` alone, in the same way
-``registers``      every register, its reset value, access and same-cycle
-                   meets, parity injection and logging
-``redispatch``     every payload entry rewritten with a different payload
-``single_ops``     single operations with idle gaps, one result each
-``power_up``       a debug read of every tag of every copy after reset, zero
-                   with no parity error
-``fresh_tags``     back-to-back dependents on fresh tags after reset, with an
-                   empty parity log
-``dead_tags``      x0 sources and dests, LUI and immediate operations whose
-                   unused fields hold live tags, with no hold
-================== ===========================================================
+========================== ===========================================================
+Run                        Checks
+========================== ===========================================================
+``workload``               sustained issue on all six clusters with both load ports
+                           busy, every result against the reference model
+``idle``                   clusters idle and AXI quiet, for the idle power activity
+``chains``                 dependent chains at the earliest legal issue, local and
+                           across at least three clusters
+``contract_break``         the cases of the ``hold_*`` runs below first, then
+                           contract rules C5, C6 and C8 broken on purpose (data only),
+                           a tag reused one edge early (C9, the OR read back from
+                           the copy that took both writes) and a reader of the old
+                           value at the new producer's edge (C10, held twice, the new
+                           value), every payload entry of every cluster issued with a
+                           same-edge reader in another cluster, and entries kept
+                           through core resets of 5, 15 and 40 cycles, written by the
+                           last dispatch before the reset or up to twelve edges before
+                           it with writes to other entries in between; and a second
+                           ``exu_cluster`` beside the design, driven at its own ports,
+                           whose register file must take a spine or load write only
+                           when it was announced the cycle before, since its entry
+                           clock gate is closed otherwise
+``reset_core``             ``rst_n`` alone in mid-traffic, with AXI transfers and a
+                           debug read in flight, and an access in the first cycle after
+                           release
+``reset_axi``              ``axi_rst_n`` alone, in the same way
+``registers``              every register, its reset value, access and same-cycle
+                           meets, parity injection and logging
+``redispatch``             every payload entry rewritten with a different payload
+``single_ops``             single operations with idle gaps, one result each
+``power_up``               a debug read of every tag of every copy after reset, zero
+                           with no parity error
+``fresh_tags``             back-to-back dependents on fresh tags after reset, with an
+                           empty parity log
+``dead_tags``              x0 sources and dests, LUI and immediate operations whose
+                           unused fields hold live tags, with no hold
+``hold_cross``             two operations accepted at one edge in two clusters, each
+                           reading the old value of the other's dest (C10 broken),
+                           for three cluster pairs: both held 63 cycles, the hold
+                           limit, then both results with the old values, and debug
+                           reads that complete afterwards
+``hold_chain``             a producer and readers of its dest in two other clusters at
+                           its own edge (C5 broken), and new producers of the
+                           readers' other sources in those two clusters one edge
+                           later (C10 broken): each reader held twice, the producer's
+                           value and the old or the new value of the other source,
+                           every result and debug reads afterwards
+``hold_chain_speculative`` as ``hold_chain`` with the readers speculative on the
+                           producer (C6) and the new producers one edge before C10
+                           allows: each reader held once
+``hold_same_tag``          two clusters each with a new producer of a tag right behind
+                           the old one (C9 broken), each new producer reading the
+                           other cluster's tag: both held until the hold limit of 63
+                           cycles, every result and debug reads afterwards
+========================== ===========================================================
+
+The bench takes twelve runs at most, so ``design.json`` lists the twelve runs
+from ``workload`` to ``dead_tags``, and the four ``hold_*`` runs take part in
+sign-off as the first part of ``contract_break``. Each of them still runs alone
+by its name. The ``hold_unused_source`` run, which keeps the contract and is
+also the first part of ``dead_tags``, issues in every cluster in turn an LUI
+whose src1, or an LUI or immediate operation whose src2, names the dest of a
+peer operation in its P or R stage, and expects no hold. Two more take part in
+``contract_break``, before and after the four: ``hold_cross_from_reset``
+repeats ``hold_cross`` in three cluster pairs at one edge before any result or
+load write after the power-on reset, so that the hold limit is counted from the
+count that the reset leaves, and ``hold_late_producer`` keeps a reader in every
+cluster waiting in P behind a held operation while a new producer of its src1
+or src2 (C10 broken) is accepted in every peer in turn, and expects no hold of
+the reader and its old value.
 
 The figures are printed as lines of the form ``FIGURE name value``. The
 signoff command reads them as ``bench_`` followed by the name. The figures with

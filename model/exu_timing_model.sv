@@ -29,6 +29,18 @@ package exu_timing_model;
     stage_t s_stage [CLUSTERS];
     bit     hold    [CLUSTERS];
 
+    // Interlock flags (specification, registered interlock): per source and
+    // peer, set in an operation's first cycle in P when that peer's R or P
+    // dest matches the source, and kept while it still matches. p_flag
+    // belongs to the P operation, r_flag to the R operation; p_new marks
+    // the P operation's first cycle. hold_count counts consecutive held
+    // cycles; the hold is cleared after HOLD_LIMIT of them.
+    localparam int HOLD_LIMIT = 63;
+    bit     p_new      [CLUSTERS];
+    bit     p_flag     [CLUSTERS][CLUSTERS][2];
+    bit     r_flag     [CLUSTERS][CLUSTERS][2];
+    int     hold_count [CLUSTERS];
+
     function new();
       clear();
     endfunction
@@ -45,6 +57,13 @@ package exu_timing_model;
         e_stage[c] = empty_stage();
         w_stage[c] = empty_stage();
         hold[c]    = 1'b0;
+        p_new[c]      = 1'b0;
+        hold_count[c] = 0;
+        for (int peer = 0; peer < CLUSTERS; peer++)
+          for (int s = 0; s < 2; s++) begin
+            p_flag[c][peer][s] = 1'b0;
+            r_flag[c][peer][s] = 1'b0;
+          end
       end
     endfunction
 
@@ -85,22 +104,40 @@ package exu_timing_model;
       return hold[c] ? r_stage[c] : p_stage[c];
     endfunction
 
-    function bit next_hold(int c);
-      stage_t candidate;
-      candidate = next_r(c);
-      if (!candidate.valid)
+    // Whether source s of an operation matches peer's R or P dest now.
+    function bit source_match(payload_t payload, int s, int peer);
+      tag_t tag;
+      if (s == 0 ? !src1_matches(payload) : !src2_matches(payload))
         return 1'b0;
-      for (int peer = 0; peer < CLUSTERS; peer++) begin
-        if (peer == c)
-          continue;
-        if (src1_matches(candidate.payload) &&
-            (pending_r(peer, candidate.payload.src1) || pending_p(peer, candidate.payload.src1)))
-          return 1'b1;
-        if (src2_matches(candidate.payload) &&
-            (pending_r(peer, candidate.payload.src2) || pending_p(peer, candidate.payload.src2)))
-          return 1'b1;
-      end
-      return 1'b0;
+      tag = s == 0 ? payload.src1 : payload.src2;
+      return pending_r(peer, tag) || pending_p(peer, tag);
+    endfunction
+
+    // Flags of the P operation at the end of this cycle: the match now, kept
+    // only where the flag was already set, except in its first cycle.
+    function bit p_flag_next(int c, int peer, int s);
+      if (!p_stage[c].valid || peer == c)
+        return 1'b0;
+      return source_match(p_stage[c].payload, s, peer) && (p_new[c] || p_flag[c][peer][s]);
+    endfunction
+
+    // Flags of the operation in R after the next edge: the R operation's
+    // while R holds, else the P operation's.
+    function bit r_flag_next(int c, int peer, int s);
+      if (!hold[c])
+        return p_flag_next(c, peer, s);
+      if (!r_stage[c].valid || peer == c)
+        return 1'b0;
+      return source_match(r_stage[c].payload, s, peer) && r_flag[c][peer][s];
+    endfunction
+
+    function bit next_hold(int c);
+      bit flagged;
+      flagged = 1'b0;
+      for (int peer = 0; peer < CLUSTERS; peer++)
+        for (int s = 0; s < 2; s++)
+          flagged |= r_flag_next(c, peer, s);
+      return flagged && hold_count[c] != HOLD_LIMIT;
     endfunction
 
     // ---------------------------------------------------------------- clock edge
@@ -108,8 +145,16 @@ package exu_timing_model;
     // copy one cycle later; each flag is the reset seen in the cycle that ends.
     function void advance(bit top_reset, bit cluster_reset, stage_row_t accepted);
       bit hold_next [CLUSTERS];
-      for (int c = 0; c < CLUSTERS; c++)
+      bit p_next    [CLUSTERS][CLUSTERS][2];
+      bit r_next    [CLUSTERS][CLUSTERS][2];
+      for (int c = 0; c < CLUSTERS; c++) begin
         hold_next[c] = next_hold(c);
+        for (int peer = 0; peer < CLUSTERS; peer++)
+          for (int s = 0; s < 2; s++) begin
+            p_next[c][peer][s] = p_flag_next(c, peer, s);
+            r_next[c][peer][s] = r_flag_next(c, peer, s);
+          end
+      end
       for (int c = 0; c < CLUSTERS; c++) begin
         s_stage[c] = w_stage[c];
         w_stage[c] = e_stage[c];
@@ -120,7 +165,13 @@ package exu_timing_model;
           r_stage[c] = p_stage[c];
           p_stage[c] = accepted[c];
         end
-        hold[c] = hold_next[c];
+        // The P flags stay with an operation that stays in P; a new P
+        // operation sets its own in its first cycle.
+        p_new[c]      = !hold[c] && accepted[c].valid;
+        p_flag[c]     = p_next[c];
+        r_flag[c]     = r_next[c];
+        hold_count[c] = hold_next[c] ? hold_count[c] + 1 : 0;
+        hold[c]       = hold_next[c];
       end
       if (cluster_reset)
         clear_clusters();

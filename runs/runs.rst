@@ -97,6 +97,9 @@ route 20 (top) (36)          exu          sign-off       +23.3      0      +4.3 
 ECO on run 17, trial (37)    exu_cluster  sign-off       +2.7       0      +10.5    0     0         -
 ECO on route 20, sizes (38)  exu          sign-off       +5.5       0      +15.7    0     0         -
 ECO on route 20 (39)         exu          sign-off       +23.3      0      +15.6    0     0         -
+placement 10 (40)            exu_cluster  placement      -4.37      -5.56  -        -     -         -
+global route 18a (41)        exu_cluster  global route   -16.8      -      +15.0    0     -         -
+placement 11 (42)            exu_cluster  placement      -3.35      -3.54  -        -     -         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -210,6 +213,15 @@ ECO on route 20 (39)         exu          sign-off       +23.3      0      +15.6
      that checkout. Record of the ECO forms.
 (39) The same with the buffers alone (``ECO_SIZE_COUNT=0``), SIGNOFF PASS
      without ``--record``. Record of the ECO forms.
+(40) The first start of cluster run 18, on the interlock flags (commit
+     31cd63c), twelve threads; the outline grew with the area to 79.11 x
+     158.22 um and the floorplan check failed at 45.8%. Record of run 18.
+(41) The second start, on the outline fixed at the freeze (commit 23ab906),
+     placed at -0.52 ps; stopped in its third detailed routing pass, since
+     ``scan_en`` drove all 3,805 SE pins unbuffered. Record of run 18.
+(42) The third start, with the ``scan_en`` case analysis dropped in the
+     flow (commit 78cece4); ``scan_en`` drives one port buffer. Not finished
+     when the record was written. Record of run 18.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -247,3 +259,4 @@ The records of the runs that decided something:
 - `Release 1.5 build from a clean checkout <release_1_5.rst>`_
 - `Release 1.6 build from a clean checkout <release_1_6.rst>`_
 - `Release 1.7 build from a clean checkout <release_1_7.rst>`_
+- `Cluster layout with the interlock flags <exu_cluster_run_18.rst>`_

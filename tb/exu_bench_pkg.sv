@@ -92,6 +92,9 @@ package exu_bench_pkg;
       int       cluster;
       payload_t payload;
       word_t    result;
+      word_t    other_result;
+      bit       has_other;
+      bit       took_other;
       int       source_op   [2];
       int       source_load [2];
       int       slot;
@@ -574,6 +577,9 @@ package exu_bench_pkg;
       ops[id].speculative    = 1'b0;
       ops[id].late           = 1'b0;
       ops[id].done           = 1'b0;
+      ops[id].has_other      = 1'b0;
+      ops[id].took_other     = 1'b0;
+      ops[id].other_result   = '0;
       ops[id].source_op[0]   = -1;
       ops[id].source_op[1]   = -1;
       ops[id].source_load[0] = -1;
@@ -1261,6 +1267,17 @@ package exu_bench_pkg;
           id   = model.s_stage[c].id;
           dest = ops[id].payload.dest;
           data = result_data[c*DATA_BITS +: DATA_BITS];
+          // An operation that the outcome table lets take an old or a new
+          // value (C10 broken) may show either result.
+          if (ops[id].has_other && data === ops[id].other_result && data !== ops[id].result) begin
+            ops[id].result     = ops[id].other_result;
+            ops[id].took_other = 1'b1;
+            if (tag_live(dest)) begin
+              copy_value[c][dest] = ops[id].result;
+              if (tag_producer_op[dest] == id)
+                program_value[dest] = ops[id].result;
+            end
+          end
           if (result_valid[c] !== 1'b1 || field_tag(result_tag, c) !== dest || data !== ops[id].result)
             fail($sformatf("cluster %0d result valid %b tag %0d data %016h, expected tag %0d data %016h for %s",
                            c, result_valid[c], field_tag(result_tag, c), data, dest, ops[id].result,

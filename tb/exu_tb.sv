@@ -988,6 +988,17 @@ module exu_tb;
     bench.break_rules    = 1'b1;
     bench.in_order       = 1'b1;
 
+    // hold limit waits that start from the count left by the reset, before
+    // any result or load write
+    hold_cross_from_reset();
+
+    // waits that only the interlock's flags or its hold limit end, on tags
+    // that are all free at the start of the run
+    hold_limit_cases();
+
+    // a new producer that matches only after the reader's first P cycle
+    hold_late_producer_cases();
+
     // chains issued as early as the producers allow, same edge included
     for (int n = 0; n < 4; n++) begin
       start = bench.seed_value(n, cycle);
@@ -1310,6 +1321,534 @@ module exu_tb;
     bench.park_source = '{default: -1};
   endtask
 
+  // ---------------------------------------------------------------- interlock waits that only the hold limit or the flags end
+  // Common setup: the contract is broken on purpose, holds are not limited
+  // to one, and the scheduler issues as early as the producers allow.
+  task automatic hold_run_setup();
+    bench.count_contract = 1'b1;
+    bench.check_latency  = 1'b0;
+    bench.break_rules    = 1'b1;
+    bench.in_order       = 1'b1;
+  endtask
+
+  // A tag kept by the schedule: new_value() marks a tag released, which
+  // would let recycle_tags() put it back on the free list.
+  function automatic void keep_tag(tag_t tag);
+    bench.tag_reads_left[tag] = PINNED;
+    bench.tag_released[tag]   = 1'b0;
+  endfunction
+
+  // A tag given an old value by a load, long before the schedule.
+  task automatic load_old_value(tag_t tag, int port);
+    bench.take_given_tag(tag, cycle);
+    keep_tag(tag);
+    void'(bench.add_load(port, tag, bench.random_word() | 64'h10, 3'd0, 2'd3, 1'b0, cycle + 4));
+  endtask
+
+  // The reader op of tag t reads its old value, not the value of the
+  // operation made after it at the same edge: result, source and tag record.
+  function automatic void read_old_value(int id, int s, tag_t tag, word_t old_value, int old_op);
+    payload_t p;
+    word_t    src1;
+    word_t    src2;
+    p    = bench.ops[id].payload;
+    src1 = tag_live(p.src1) ? bench.program_value[p.src1] : '0;
+    src2 = tag_live(p.src2) ? bench.program_value[p.src2] : '0;
+    if (s == 0)
+      src1 = old_value;
+    else
+      src2 = old_value;
+    bench.ops[id].result       = execute(p, src1, src2);
+    bench.ops[id].source_op[s] = old_op;
+    foreach (bench.tag_readers[tag][n])
+      if (bench.tag_readers[tag][n] == id) begin
+        bench.tag_readers[tag].delete(n);
+        break;
+      end
+    bench.tag_old_readers[tag].push_back(id);
+    if (tag_live(p.dest) && bench.tag_producer_op[p.dest] == id)
+      bench.program_value[p.dest] = bench.ops[id].result;
+  endfunction
+
+  function automatic void release_tag(tag_t tag);
+    bench.tag_reads_left[tag] = 0;
+    bench.tag_released[tag]   = 1'b1;
+  endfunction
+
+  // Checks the accept edge and hold count of one operation of a schedule.
+  function automatic void expect_schedule(int id, int edge_number, int holds, string what);
+    if (bench.ops[id].accept_edge != edge_number)
+      bench.fail($sformatf("%s: %s accepted at edge %0d, planned %0d", what, bench.describe(id),
+                           bench.ops[id].accept_edge, edge_number));
+    if (bench.ops[id].holds != holds)
+      bench.fail($sformatf("%s: %s held %0d times, expected %0d", what, bench.describe(id), bench.ops[id].holds,
+                           holds));
+    if (!bench.ops[id].done || bench.ops[id].result_cycle < 0)
+      bench.fail($sformatf("%s: %s has no result", what, bench.describe(id)));
+  endfunction
+
+  // Case A (C10 broken, nothing else): Z_A in cluster a (ADD, dest ta,
+  // sources tb and a third tag) and Z_B in cluster b (XOR, dest tb, sources
+  // ta and the third tag), accepted at one edge; each reads the old value of
+  // the tag the other produces. Each one's interlock matches the other's
+  // dest in P and then in R, so both hold until the hold limit, 63 cycles,
+  // and then both take the old values (interface, outcome of C10).
+  task automatic hold_cross(int a, int b, tag_t ta, tag_t tb);
+    tag_t  third;
+    word_t old_a;
+    int    za;
+    int    zb;
+    int    base;
+    string what;
+    int    held_before [CLUSTERS];
+    what = $sformatf("hold_cross clusters %0d and %0d", a, b);
+    drain();
+    held_before = bench.holds_seen;
+    load_old_value(ta, 0);
+    load_old_value(tb, 1);
+    third = bench.take_tag(cycle);
+    bench.tag_reads_left[third] = PINNED;
+    void'(bench.add_load(0, third, bench.random_word(), 3'd0, 2'd3, 1'b0, cycle + 6));
+    drain();
+    wait_cycles(10);
+    old_a = bench.program_value[ta];
+    bench.take_given_tag(ta, cycle);
+    za = bench.make_op(a, OP_ADD, 1'b0, bench.random_immediate(), tb, third, ta);
+    bench.take_given_tag(tb, cycle);
+    zb = bench.make_op(b, OP_XOR, 1'b0, bench.random_immediate(), ta, third, tb);
+    read_old_value(zb, 0, ta, old_a, -1);
+    keep_tag(ta);
+    keep_tag(tb);
+    base = cycle + 8;
+    bench.ops[za].not_before = base;
+    bench.ops[zb].not_before = base;
+    wait_done(za);
+    wait_done(zb);
+    drain();
+    expect_schedule(za, base, 63, what);
+    expect_schedule(zb, base, 63, what);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (c != a && c != b && bench.holds_seen[c] != held_before[c])
+        bench.fail($sformatf("%s: cluster %0d held %0d cycles", what, c, bench.holds_seen[c] - held_before[c]));
+    // a debug read started after the schedule completes, in both clusters
+    expect_debug(a, ta, bench.ops[za].result);
+    expect_debug(b, tb, bench.ops[zb].result);
+    expect_debug(a, tb, bench.ops[zb].result);
+    expect_debug(b, ta, bench.ops[za].result);
+    $display("%s: tags %0d and %0d, both held %0d and %0d cycles, results at cycles %0d and %0d", what, ta, tb,
+             bench.ops[za].holds, bench.ops[zb].holds, bench.ops[za].result_cycle, bench.ops[zb].result_cycle);
+    bench.tag_reads_left[ta]    = 0;
+    bench.tag_released[ta]      = 1'b1;
+    bench.tag_reads_left[tb]    = 0;
+    bench.tag_released[tb]      = 1'b1;
+    bench.tag_reads_left[third] = 0;
+    bench.tag_released[third]   = 1'b1;
+  endtask
+
+  task automatic hold_cross_cases();
+    hold_cross(0, 1, 7'd38, 7'd39);
+    hold_cross(4, 2, 7'd38, 7'd39);
+    hold_cross(3, 0, 7'd39, 7'd38);
+  endtask
+
+  task automatic run_hold_cross();
+    hold_run_setup();
+    hold_cross_cases();
+    final_checks();
+  endtask
+
+  // Cases B and C: Z_C in cluster cc (dest 20), Y_A in a (reads 20 and 22)
+  // and Y_B in b (reads 20 and 21), then X_A in a (dest 21) and X_B in b
+  // (dest 22) one edge later. Case B (speculative 0): Y_A and Y_B at Z_C's
+  // own edge n (C5 broken), the X at n+1, one edge too early for C10.
+  // Case C (speculative 1): Y_A and Y_B at m+1, speculative on Z_C at m
+  // (C6), the X at m+2, one edge before C10 allows. Each Y is held until
+  // Z_C's result can reach it (twice in case B, once in case C) and takes
+  // Z_C's value, and the old or the new value of 21 and 22; the X, accepted
+  // after the Y, never hold them.
+  task automatic hold_chain(int a, int b, int cc, bit speculative);
+    tag_t                t20;
+    tag_t                t21;
+    tag_t                t22;
+    tag_t                da;
+    tag_t                db;
+    int                  zc;
+    int                  ya;
+    int                  yb;
+    int                  xa;
+    int                  xb;
+    int                  base;
+    int                  y_edge;
+    logic [IMM_BITS-1:0] immediate;
+    payload_t            p;
+    string               what;
+    t20  = 7'd20;
+    t21  = 7'd21;
+    t22  = 7'd22;
+    what = $sformatf("%s clusters %0d %0d %0d", speculative ? "hold_chain_speculative" : "hold_chain", a, b, cc);
+    drain();
+    load_old_value(t20, 0);
+    load_old_value(t21, 1);
+    load_old_value(t22, 0);
+    drain();
+    wait_cycles(10);
+    bench.take_given_tag(t20, cycle);
+    do
+      immediate = bench.random_immediate();
+    while (execute(make_payload(OP_LUI, 1'b0, immediate, '0, '0, t20), '0, '0) === bench.copy_value[a][t20] ||
+           execute(make_payload(OP_LUI, 1'b0, immediate, '0, '0, t20), '0, '0) === bench.copy_value[b][t20]);
+    zc = bench.make_op(cc, OP_LUI, 1'b0, immediate, '0, '0, t20);
+    keep_tag(t20);
+    da = bench.take_tag(cycle);
+    db = bench.take_tag(cycle);
+    ya = bench.make_op(a, OP_ADD, 1'b0, bench.random_immediate(), t20, t22, da, speculative);
+    yb = bench.make_op(b, OP_SUB, 1'b0, bench.random_immediate(), t20, t21, db, speculative);
+    bench.take_given_tag(t21, cycle);
+    xa = bench.make_op(a, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, t21);
+    bench.take_given_tag(t22, cycle);
+    xb = bench.make_op(b, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, t22);
+    // the outcome table lets each Y take the new value of 21 or 22 instead
+    p = bench.ops[ya].payload;
+    bench.ops[ya].other_result = execute(p, bench.program_value[t20], bench.program_value[t22]);
+    bench.ops[ya].has_other    = bench.ops[ya].other_result !== bench.ops[ya].result;
+    p = bench.ops[yb].payload;
+    bench.ops[yb].other_result = execute(p, bench.program_value[t20], bench.program_value[t21]);
+    bench.ops[yb].has_other    = bench.ops[yb].other_result !== bench.ops[yb].result;
+    keep_tag(da);
+    keep_tag(db);
+    keep_tag(t20);
+    keep_tag(t21);
+    keep_tag(t22);
+    base   = cycle + 8;
+    y_edge = base + int'(speculative);
+    bench.issue_first = cc;
+    bench.ops[zc].not_before = base;
+    bench.ops[ya].not_before = y_edge;
+    bench.ops[yb].not_before = y_edge;
+    bench.ops[xa].not_before = y_edge + 1;
+    bench.ops[xb].not_before = y_edge + 1;
+    wait_done(zc);
+    wait_done(ya);
+    wait_done(yb);
+    wait_done(xa);
+    wait_done(xb);
+    drain();
+    bench.issue_first = -1;
+    expect_schedule(zc, base, 0, what);
+    expect_schedule(ya, y_edge, speculative ? 1 : 2, what);
+    expect_schedule(yb, y_edge, speculative ? 1 : 2, what);
+    expect_schedule(xa, y_edge + 1, 0, what);
+    expect_schedule(xb, y_edge + 1, 0, what);
+    expect_debug(a, da, bench.ops[ya].result);
+    expect_debug(b, db, bench.ops[yb].result);
+    expect_debug(cc, da, bench.ops[ya].result);
+    expect_debug(a, t22, bench.ops[xb].result);
+    expect_debug(b, t21, bench.ops[xa].result);
+    $display("%s: Y_A and Y_B held %0d and %0d times, took %s of 22 and %s of 21", what, bench.ops[ya].holds,
+             bench.ops[yb].holds, bench.ops[ya].took_other ? "the new value" : "the old value",
+             bench.ops[yb].took_other ? "the new value" : "the old value");
+    release_tag(da);
+    release_tag(db);
+    release_tag(t20);
+    release_tag(t21);
+    release_tag(t22);
+  endtask
+
+  task automatic hold_chain_cases(bit speculative);
+    hold_chain(0, 1, 2, speculative);
+    hold_chain(3, 5, 0, speculative);
+    hold_chain(4, 0, 1, speculative);
+  endtask
+
+  task automatic run_hold_chain();
+    hold_run_setup();
+    hold_chain_cases(1'b0);
+    final_checks();
+  endtask
+
+  task automatic run_hold_chain_speculative();
+    hold_run_setup();
+    hold_chain_cases(1'b1);
+    final_checks();
+  endtask
+
+  // C9 broken: Y0 in cluster a (dest u) and X0 in cluster b (dest t) at edge
+  // e-1, then Y in a (dest u, reads t) and X in b (dest t, reads u) at edge
+  // e. Each of Y and X is flagged in its first P cycle by the other's older
+  // producer in R, and the flag stays set by the younger producer of the
+  // same tag right behind it, which is the other held operation, so only
+  // the hold limit ends the wait: both are released after 63 held cycles,
+  // Y with X0's value of t and X with Y0's value of u.
+  task automatic hold_same_tag(int a, int b);
+    tag_t  u;
+    tag_t  t;
+    word_t y0_value;
+    int    y0;
+    int    x0;
+    int    y;
+    int    x;
+    int    base;
+    string what;
+    what = $sformatf("hold_same_tag clusters %0d and %0d", a, b);
+    drain();
+    u  = bench.take_tag(cycle);
+    t  = bench.take_tag(cycle);
+    y0 = bench.make_op(a, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, u);
+    x0 = bench.make_op(b, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, t);
+    y0_value = bench.program_value[u];
+    bench.take_given_tag(u, cycle);
+    y  = bench.make_op(a, OP_ADD, 1'b1, bench.random_immediate(), t, '0, u);
+    bench.take_given_tag(t, cycle);
+    x  = bench.make_op(b, OP_XOR, 1'b1, bench.random_immediate(), u, '0, t);
+    read_old_value(x, 0, u, y0_value, y0);
+    keep_tag(u);
+    keep_tag(t);
+    base = cycle + 8;
+    bench.ops[y0].not_before = base - 1;
+    bench.ops[x0].not_before = base - 1;
+    bench.ops[y].not_before  = base;
+    bench.ops[x].not_before  = base;
+    wait_done(y);
+    wait_done(x);
+    drain();
+    expect_schedule(y0, base - 1, 0, what);
+    expect_schedule(x0, base - 1, 0, what);
+    expect_schedule(y, base, 63, what);
+    expect_schedule(x, base, 63, what);
+    expect_debug(a, u, bench.ops[y].result);
+    expect_debug(b, t, bench.ops[x].result);
+    expect_debug(a, t, bench.ops[x].result);
+    $display("%s: tags u %0d and t %0d, Y and X held %0d and %0d cycles", what, u, t, bench.ops[y].holds,
+             bench.ops[x].holds);
+    bench.tag_reads_left[u] = 0;
+    bench.tag_released[u]   = 1'b1;
+    bench.tag_reads_left[t] = 0;
+    bench.tag_released[t]   = 1'b1;
+  endtask
+
+  task automatic hold_same_tag_cases();
+    hold_same_tag(0, 3);
+    hold_same_tag(5, 0);
+    hold_same_tag(2, 4);
+  endtask
+
+  task automatic run_hold_same_tag();
+    hold_run_setup();
+    hold_same_tag_cases();
+    final_checks();
+  endtask
+
+  // All four, as the first part of contract_break: the bench takes twelve
+  // runs at most, so the four hold runs are not runs of their own in
+  // design.json, and each can still be run alone by its +test name.
+  task automatic hold_limit_cases();
+    hold_cross_cases();
+    hold_chain_cases(1'b0);
+    hold_chain_cases(1'b1);
+    hold_same_tag_cases();
+  endtask
+
+  // ---------------------------------------------------------------- unused sources naming pending dests
+  // An operation in cluster a whose source s names tag t but is not used:
+  // src1 is unused by LUI only, src2 also by an immediate operation, which
+  // reads kept in src1.
+  function automatic int unused_source_op(int a, int s, bit immediate, tag_t t, tag_t kept);
+    if (s == 0)
+      return bench.make_op(a, OP_LUI, 1'($urandom_range(1, 0)), bench.random_immediate(), t, kept, '0);
+    if (immediate)
+      return bench.make_op(a, bench.random_alu_opcode(), 1'b1, bench.random_immediate(), kept, t, '0);
+    return bench.make_op(a, OP_LUI, 1'b0, bench.random_immediate(), kept, t, '0);
+  endfunction
+
+  // X in cluster b (dest t) at edge e, and in cluster a one operation at e
+  // and one at e+1 whose unused source s names t, so the interlock of a sees
+  // t in b's P and then in b's R in each one's first P cycle. Neither is
+  // held, and both results are those of the reference model.
+  task automatic hold_unused_source(int a, int b, int s, tag_t kept);
+    tag_t  t;
+    int    x;
+    int    same_edge;
+    int    next_edge;
+    int    base;
+    string what;
+    int    held_before [CLUSTERS];
+    what = $sformatf("hold_unused_source clusters %0d and %0d, src%0d", a, b, s + 1);
+    drain();
+    held_before = bench.holds_seen;
+    t = bench.take_tag(cycle);
+    release_tag(t);
+    x         = bench.make_op(b, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, t);
+    same_edge = unused_source_op(a, s, a % 2 == 0, t, kept);
+    next_edge = unused_source_op(a, s, a % 2 == 1, t, kept);
+    base = cycle + 8;
+    bench.ops[x].not_before         = base;
+    bench.ops[same_edge].not_before = base;
+    bench.ops[next_edge].not_before = base + 1;
+    wait_done(x);
+    wait_done(same_edge);
+    wait_done(next_edge);
+    drain();
+    expect_schedule(x, base, 0, what);
+    expect_schedule(same_edge, base, 0, what);
+    expect_schedule(next_edge, base + 1, 0, what);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (bench.holds_seen[c] != held_before[c])
+        bench.fail($sformatf("%s: cluster %0d held %0d cycles", what, c, bench.holds_seen[c] - held_before[c]));
+    $display("%s: tag %0d, readers accepted at edges %0d and %0d, none held", what, t, base, base + 1);
+  endtask
+
+  // Every cluster as the reader, once for each source, with peers at every
+  // distance for each source.
+  task automatic hold_unused_source_cases();
+    tag_t kept;
+    kept = bench.seed_value(0, cycle);
+    bench.tag_reads_left[kept] = PINNED;
+    drain();
+    for (int a = 0; a < CLUSTERS; a++) begin
+      hold_unused_source(a, (a + 1 + a % PEERS) % CLUSTERS, 0, kept);
+      hold_unused_source(a, (a + 1 + (a + 2) % PEERS) % CLUSTERS, 1, kept);
+    end
+    release_tag(kept);
+  endtask
+
+  task automatic run_hold_unused_source();
+    hold_unused_source_cases();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- hold limit from reset
+  // The hold_cross case in three cluster pairs at one edge, as the first
+  // operations after the power-on reset. Any result or load write runs every
+  // cluster's clock and clears its hold count, so only these waits start
+  // from the count that the reset leaves. The old values are zero, so each
+  // immediate has a nonzero low part to tell the old and new values apart.
+  task automatic hold_cross_from_reset();
+    tag_t                ta [3];
+    tag_t                tb [3];
+    int                  za [3];
+    int                  zb [3];
+    int                  base;
+    logic [IMM_BITS-1:0] immediate;
+    string               what;
+    for (int n = 0; n < 3; n++) begin
+      ta[n] = bench.take_tag(cycle);
+      tb[n] = bench.take_tag(cycle);
+      do
+        immediate = bench.random_immediate();
+      while (immediate[11:0] == '0);
+      za[n] = bench.make_op(2 * n, OP_ADD, 1'b1, immediate, tb[n], '0, ta[n]);
+      bench.take_given_tag(tb[n], cycle);
+      do
+        immediate = bench.random_immediate();
+      while (immediate[11:0] == '0);
+      zb[n] = bench.make_op(2 * n + 1, OP_XOR, 1'b1, immediate, ta[n], '0, tb[n]);
+      read_old_value(zb[n], 0, ta[n], '0, -1);
+      keep_tag(ta[n]);
+      keep_tag(tb[n]);
+    end
+    base = cycle + 8;
+    for (int n = 0; n < 3; n++) begin
+      bench.ops[za[n]].not_before = base;
+      bench.ops[zb[n]].not_before = base;
+    end
+    for (int n = 0; n < 3; n++) begin
+      wait_done(za[n]);
+      wait_done(zb[n]);
+    end
+    drain();
+    for (int n = 0; n < 3; n++) begin
+      what = $sformatf("hold_cross_from_reset clusters %0d and %0d", 2 * n, 2 * n + 1);
+      expect_schedule(za[n], base, 63, what);
+      expect_schedule(zb[n], base, 63, what);
+      expect_debug(2 * n, tb[n], bench.ops[zb[n]].result);
+      expect_debug(2 * n + 1, ta[n], bench.ops[za[n]].result);
+      $display("%s: tags %0d and %0d, both held %0d and %0d cycles", what, ta[n], tb[n], bench.ops[za[n]].holds,
+               bench.ops[zb[n]].holds);
+      release_tag(ta[n]);
+      release_tag(tb[n]);
+    end
+  endtask
+
+  task automatic run_hold_cross_from_reset();
+    hold_run_setup();
+    hold_cross_from_reset();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- new producer in the reader's last P cycle
+  // Q in cluster c (dest u) at edge e-2, W in a at e-1 reading u (C6, held
+  // once), Y in a at e reading t in source s, so Y waits in P in cycle e+1,
+  // and X in peer j of a (new producer of t) at e+1 (C10 broken). In cycle
+  // e+1 Y's source matches X in P, but only the flags of Y's first P cycle
+  // count, and those saw no producer of t: Y is not held and takes the old
+  // value of t.
+  task automatic hold_late_producer(int a, int j, int s, tag_t kept);
+    int    b;
+    int    c;
+    tag_t  t;
+    tag_t  u;
+    int    q;
+    int    w;
+    int    y;
+    int    x;
+    int    base;
+    string what;
+    b    = (a + 1 + j) % CLUSTERS;
+    c    = (b + 1) % CLUSTERS == a ? (b + 2) % CLUSTERS : (b + 1) % CLUSTERS;
+    what = $sformatf("hold_late_producer cluster %0d, peer %0d (cluster %0d), src%0d", a, j, b, s + 1);
+    drain();
+    t = bench.take_tag(cycle);
+    load_old_value(t, s);
+    drain();
+    wait_cycles(10);
+    u = bench.take_tag(cycle);
+    q = bench.make_op(c, OP_ADD, 1'b1, bench.random_immediate(), kept, '0, u);
+    w = bench.make_op(a, OP_XOR, 1'b1, bench.random_immediate(), u, '0, '0, 1'b1);
+    y = bench.make_op(a, bench.random_alu_opcode(), 1'b0, bench.random_immediate(), s == 0 ? t : kept,
+                      s == 0 ? kept : t, '0);
+    bench.take_given_tag(t, cycle);
+    x = bench.make_op(b, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, t);
+    base = cycle + 10;
+    bench.ops[q].not_before = base - 2;
+    bench.ops[w].not_before = base - 1;
+    bench.ops[y].not_before = base;
+    bench.ops[x].not_before = base + 1;
+    wait_done(q);
+    wait_done(w);
+    wait_done(y);
+    wait_done(x);
+    drain();
+    expect_schedule(q, base - 2, 0, what);
+    expect_schedule(w, base - 1, 1, what);
+    expect_schedule(y, base, 0, what);
+    expect_schedule(x, base + 1, 0, what);
+    if (bench.ops[y].stalls != 1)
+      bench.fail($sformatf("%s: %s waited %0d cycles in P, expected one", what, bench.describe(y),
+                           bench.ops[y].stalls));
+    release_tag(t);
+    release_tag(u);
+  endtask
+
+  // Every cluster as the reader, against every peer and for each source.
+  task automatic hold_late_producer_cases();
+    tag_t kept;
+    kept = bench.seed_value(0, cycle);
+    bench.tag_reads_left[kept] = PINNED;
+    drain();
+    for (int a = 0; a < CLUSTERS; a++)
+      for (int j = 0; j < PEERS; j++)
+        for (int s = 0; s < 2; s++)
+          hold_late_producer(a, j, s, kept);
+    $display("hold_late_producer: %0d readers, none held", CLUSTERS * PEERS * 2);
+    release_tag(kept);
+  endtask
+
+  task automatic run_hold_late_producer();
+    hold_run_setup();
+    hold_late_producer_cases();
+    final_checks();
+  endtask
+
   // ---------------------------------------------------------------- single_ops
   task automatic run_single_ops();
     int   id;
@@ -1516,6 +2055,10 @@ module exu_tb;
     int   producer;
     int   consumer;
     int   base;
+
+    // unused sources naming a peer's dest in P or R, every cluster in turn
+    hold_unused_source_cases();
+
     value = bench.seed_value(0, cycle);
     bench.tag_reads_left[value] = PINNED;
     drain();
@@ -2625,6 +3168,13 @@ module exu_tb;
       "power_up":       run_power_up();
       "fresh_tags":     run_fresh_tags();
       "dead_tags":      run_dead_tags();
+      "hold_cross":     run_hold_cross();
+      "hold_chain":     run_hold_chain();
+      "hold_chain_speculative": run_hold_chain_speculative();
+      "hold_same_tag":  run_hold_same_tag();
+      "hold_unused_source": run_hold_unused_source();
+      "hold_cross_from_reset": run_hold_cross_from_reset();
+      "hold_late_producer": run_hold_late_producer();
       default:          bench.fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d operations accepted, %0d results checked, %0d flushed by reset, longest issue to result %0d cycles",

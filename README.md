@@ -12,7 +12,8 @@ The block is built on ASAP7 at 800 MHz with the yield-approved cell list.
 ![exu routed](doc/images/exu_6_final.png)
 
 The picture shows the routed top of release 1.6 (route 20), whose layout
-release 1.7 repeats, drawn by `make picture`: the six clusters (green) in two columns, with the east column
+release 1.7 repeats, with the RTL before the interlock change of commit
+31cd63c, drawn by `make picture`: the six clusters (green) in two columns, with the east column
 mirrored, and the spine between them holding the register block (cyan), the
 three copies of the spine registers (red), one beside each cluster row, and
 the load path (orange) at the south end. The routed cluster is in
@@ -28,16 +29,34 @@ red for the run's worst, in
 
 ## Status
 
-Release 1.7, commit fe8c142, was built by `make release` in a fresh clone
-whose `build/` started empty (record in
-[runs/release_1_7.rst](runs/release_1_7.rst)). Every step of the build
-passed in that one run: both levels give SIGNOFF PASS in the runs that
-recorded `runs/signoff.csv` and in their release runs, and every project
-script passes, the boundary check at SS and FF included. The design is
-therefore signed off as a whole at this commit. The build took 13,409 s. It
-repeats release 1.6 exactly: the cluster layout is cluster run 17, the top
-layout is route 20, and every figure is release 1.6's. `signoff/pending`
-holds no row.
+The design at this commit is not signed off. Commit 31cd63c changed the
+cluster's interlock: an operation is held only by peer operations that were
+already in a peer's P or R stage in its own first P cycle, and a hold ends
+after 63 consecutive cycles, so no schedule holds a cluster for ever
+(specification, registered interlock; interface, outcome table). The same
+commit times `scan_en` in `scan_shift` at both levels, from 5,000 ps at the
+top's port against a budget of 7,500 ps at the cluster pins, and the
+hand-off step now writes the top's timing model with derated setup and hold
+values and checks it against sign-off port by port. Both levels therefore
+need a new layout. Its first two starts stopped on faults of the flow's
+inputs, and the third, cluster run 18 from commit 78cece4, had not finished
+when this commit was made ([record](runs/exu_cluster_run_18.rst)). No
+sign-off run, hierarchy check or hand-off of the new design exists yet.
+
+What has been run on this commit's RTL: every bench run passes at the top
+level, with the throughput and latency figures unchanged (6.0, 2.0, 1.0,
+2.0 and 5), including the cases in which two clusters held each other for
+ever before the change (`hold_*`, run first in `contract_break`), which fail
+on the RTL before it. The Murphi model finds no stale operand when
+dependents are accepted at any edge, and a longest hold of five cycles
+there. Mutants and coverage are in the table below.
+
+The last signed-off design is release 1.7, commit fe8c142, with the RTL and
+constraints before commit 31cd63c. It was built by `make release` in a
+fresh clone whose `build/` started empty (record in
+[runs/release_1_7.rst](runs/release_1_7.rst)), and every step passed in
+that one run. Its figures, which the bullets and the layout rows of the
+table below give, are those of the previous design:
 
 - `exu_cluster`: setup +1.3 ps at SS and hold +2.9 ps at FF against the
   per-port budgets, router, DRC and LVS clean.
@@ -60,14 +79,22 @@ holds no row.
   released layouts, outside the release: on cluster run 17 it gives +2.7 ps
   of setup at SS and +10.5 ps of hold at FF, and on route 20 +23.3 ps and
   +15.6 ps, with flat hold at FF raised from +4.3 to +12.2 ps
-  ([ECO record](runs/eco_routed_database.rst)).
-- RTL freeze is declared at commit df512c3. Two RTL changes followed it,
-  each with its record: 58f7e8e (the parity check from the operand register)
-  and a4ea0f2 (the spine registers in three copies, one per cluster row).
+  ([ECO record](runs/eco_routed_database.rst)). These ECOs ran at commits
+  7f9146c (cluster) and 3e2b7ca (top) on release 1.7's layouts. Their
+  scripts stay in the tree, outside the build and CI, and the new layout
+  has not needed them yet.
+- RTL freeze is declared at commit df512c3. Three RTL changes followed it,
+  each with its reason in the specification: 58f7e8e (the parity check from
+  the operand register), a4ea0f2 (the spine registers in three copies, one
+  per cluster row) and 31cd63c (the interlock's older-producer flags and
+  hold limit).
 
-The targets against the measured figures are listed below. Every figure
-comes from release 1.7 at commit fe8c142: its sign-off runs (cluster run 17
-and route 20), its hierarchy checks and its hand-off step.
+The targets against the measured figures are listed below. The bench,
+mutant and coverage rows are from this commit's RTL. Every other figure
+comes from release 1.7 at commit fe8c142, the previous design: its sign-off
+runs (cluster run 17 and route 20), its hierarchy checks and its hand-off
+step. In release 1.7 `scan_en` was held constant in both modes, so its
+`scan_shift` figures do not cover the `scan_en` paths.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -111,11 +138,28 @@ release 1.7 recorded, equal to release 1.6's.
 
 ## What is open
 
-`signoff/pending` holds no row. The items below are open in the project's
-own terms:
+`signoff/pending` holds no row, because no sign-off run of this commit's
+design exists. The items below are open in the project's own terms:
 
-- Setup at SS passes with little margin in the cluster (+1.3 ps). The top
-  has +23.3 ps, and the boundary check's nearest group is `load_next_tag`,
+- The new layout of both levels, its sign-off runs, the hierarchy checks
+  (flat timing, boundary check with the `scan_en` group in `scan_shift`,
+  clock tree, idle power), the scan and reset simulations on its netlists
+  and the hand-off with the port-by-port model check have not been run.
+  Cluster run 18 was still in its clock tree stage when this commit was
+  made.
+- On a trial on the cluster's global-route database, the corrected model
+  read within 1.8 ps of the sign-off timing on setup at every input and
+  within 2.7 ps on input hold, but up to 225.9 ps high on hold at the
+  outputs, because `write_timing_model` keeps only the latest path of each
+  output arc. The top's port check is therefore expected to fail on output
+  hold until the hand-off carries an early model of each corner. Its
+  10 ps tolerance is below the top's setup margin but above its hold
+  margin at FF (+4.3 ps in release 1.7).
+- The boundary check counts `scan_in` and `scan_out` in neither mode: their
+  cluster budget in `scan_shift` is the same half period as the top's own
+  port budget, so the levels do not divide the period on them.
+- In release 1.7, setup at SS passes with little margin in the cluster
+  (+1.3 ps). The top has +23.3 ps, and the boundary check's nearest group is `load_next_tag`,
   15.8 ps inside its budget.
 - The budget view reads 18 to 24 ps lower than the boundary check at the
   cluster inputs (release 1.6's databases), so the top's repair works to

@@ -98,9 +98,10 @@ set_input_delay  {*}$outside -max 520 [get_ports {debug_tag}]
 set_input_delay  {*}$outside -max 520 [get_ports {parity_inject}]
 set_output_delay {*}$outside -max 800 [get_ports {debug_done debug_data debug_parity_error parity_error_valid parity_error_tag}]
 
-# scan ports, half the period as at the top. scan_en's delays count only in
-# the timing views, where its case analysis is dropped; their setup and hold
-# values do not depend on them.
+# scan ports, half the period as at the top. scan_en's delays count only
+# where its case analysis is dropped: in the flow, which buffers and times
+# its net from them, and in the timing views, whose setup and hold values do
+# not depend on them.
 set_input_delay  {*}$outside -max 625 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 625 [get_ports {scan_out}]
 

@@ -744,7 +744,9 @@ Run                        Checks
                            ``exu_cluster`` beside the design, driven at its own ports,
                            whose register file must take a spine or load write only
                            when it was announced the cycle before, since its entry
-                           clock gate is closed otherwise
+                           clock gate is closed otherwise, and whose ``pending_*``
+                           outputs must export exactly the live dests of its P and R
+                           operations, with dests of 0, live and at or above ENTRIES
 ``reset_core``             ``rst_n`` alone in mid-traffic, with AXI transfers and a
                            debug read in flight, and an access in the first cycle after
                            release

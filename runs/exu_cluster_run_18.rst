@@ -53,7 +53,11 @@ Third start
 ===========
 
 The third start began at 13:29 UTC from commit 78cece4, with the synthesis
-of the second. Its results are in the runs table when it ends.
+of the second. It placed at -3.35 ps, reached global route at -10.4 ps of
+setup after repair, with +11.1 ps of hold, and was in its third detailed
+routing pass (2,659 violations after the second) at 15:15 UTC, when the
+record was last written. It was not finished, and no sign-off run of the new
+layout exists.
 
 ================================ ============== ============== ==============
 Figure                           First start    Second start   Third start
@@ -61,7 +65,7 @@ Figure                           First start    Second start   Third start
 Outline (um)                     79.11 x 158.22 78.84 x 157.68 78.84 x 157.68
 Utilization placed               45.8%          46.1%          46.5%
 Placed WNS / TNS (ps)            -4.37 / -5.56  -0.52 / -0.69  -3.35 / -3.54
-Global route WNS / hold (ps)     -              -16.8 / +15.0  -
+Global route WNS / hold (ps)     -              -16.8 / +15.0  -10.4 / +11.1
 Loads of the ``scan_en`` port    -              3,805 SE pins  1 buffer
 Stage reached                    placement      detailed route -
 ================================ ============== ============== ==============

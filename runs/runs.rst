@@ -100,6 +100,7 @@ ECO on route 20 (39)         exu          sign-off       +23.3      0      +15.6
 placement 10 (40)            exu_cluster  placement      -4.37      -5.56  -        -     -         -
 global route 18a (41)        exu_cluster  global route   -16.8      -      +15.0    0     -         -
 placement 11 (42)            exu_cluster  placement      -3.35      -3.54  -        -     -         -
+global route 18 (42)         exu_cluster  global route   -10.4      -      +11.1    0     -         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -220,8 +221,8 @@ placement 11 (42)            exu_cluster  placement      -3.35      -3.54  -    
      placed at -0.52 ps; stopped in its third detailed routing pass, since
      ``scan_en`` drove all 3,805 SE pins unbuffered. Record of run 18.
 (42) The third start, with the ``scan_en`` case analysis dropped in the
-     flow (commit 78cece4); ``scan_en`` drives one port buffer. Not finished
-     when the record was written. Record of run 18.
+     flow (commit 78cece4); ``scan_en`` drives one port buffer. In its third
+     detailed routing pass when the record was written. Record of run 18.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).

@@ -651,6 +651,17 @@ module exu_tb;
   wire                             alone_debug_done;
   wire  [DATA_BITS-1:0]            alone_debug_data;
   wire                             alone_debug_parity_error;
+  logic                            alone_issue_valid;
+  logic [INDEX_BITS-1:0]           alone_issue_index;
+  wire                             alone_issue_ready;
+  wire                             alone_issue_hold;
+  logic                            alone_dispatch_valid;
+  logic [INDEX_BITS-1:0]           alone_dispatch_index;
+  logic [PAYLOAD_BITS-1:0]         alone_dispatch_payload;
+  wire                             alone_pending_r_valid;
+  wire  [TAG_BITS-1:0]             alone_pending_r_tag;
+  wire                             alone_pending_p_valid;
+  wire  [TAG_BITS-1:0]             alone_pending_p_tag;
 
   exu_cluster u_alone (
     .clk                  (clk),
@@ -659,23 +670,23 @@ module exu_tb;
     .scan_in              (4'b0),
     .scan_out             (),
     .cluster_enable       (1'b1),
-    .issue_valid          (1'b0),
-    .issue_index          ('0),
-    .issue_ready          (),
-    .issue_hold           (),
-    .dispatch_valid       (1'b0),
-    .dispatch_index       ('0),
-    .dispatch_payload     ('0),
+    .issue_valid          (alone_issue_valid),
+    .issue_index          (alone_issue_index),
+    .issue_ready          (alone_issue_ready),
+    .issue_hold           (alone_issue_hold),
+    .dispatch_valid       (alone_dispatch_valid),
+    .dispatch_index       (alone_dispatch_index),
+    .dispatch_payload     (alone_dispatch_payload),
     .wakeup_valid         (),
     .wakeup_tag           (),
     .result_valid         (),
     .result_tag           (),
     .result_data          (),
     .result_parity        (),
-    .pending_r_valid      (),
-    .pending_r_tag        (),
-    .pending_p_valid      (),
-    .pending_p_tag        (),
+    .pending_r_valid      (alone_pending_r_valid),
+    .pending_r_tag        (alone_pending_r_tag),
+    .pending_p_valid      (alone_pending_p_valid),
+    .pending_p_tag        (alone_pending_p_tag),
     .spine_valid          (alone_spine_valid),
     .spine_tag            (alone_spine_tag),
     .spine_data           (alone_spine_data),
@@ -715,6 +726,8 @@ module exu_tb;
     alone_load_parity       = '0;
     alone_load_next_valid   = '0;
     alone_load_next_tag     = '0;
+    alone_issue_valid       = 1'b0;
+    alone_dispatch_valid    = 1'b0;
   endtask
 
   // Inputs change at the clk falling edge, and the buses are quiet in the next
@@ -830,6 +843,111 @@ module exu_tb;
     end
     $display("entry gate: %0d writes on %0d buses, %0d of them announced, %0d tags read", tag, ALONE_BUSES,
              ALONE_BUSES, reads);
+  endtask
+
+  // The cluster exports only live destinations: pending_p_valid (and
+  // pending_r_valid) is high exactly while P (or R) holds an operation whose
+  // dest is in 1 .. ENTRIES-1. Peers never match tag 0 or a tag at or above
+  // ENTRIES, so only the cluster's own ports show an export of one.
+  bit   alone_p_op;
+  tag_t alone_p_dest;
+  bit   alone_r_op;
+  tag_t alone_r_dest;
+  int   alone_pending_checks;
+
+  function automatic bit alone_live(tag_t tag);
+    return tag != '0 && int'(tag) < ENTRIES;
+  endfunction
+
+  // One cycle with the inputs already set, then both exports against the
+  // P and R operations the inputs leave.
+  task automatic alone_pending_cycle(tag_t issued_dest, output bit accepted);
+    bit held;
+    accepted = alone_issue_valid && alone_issue_ready === 1'b1;
+    held     = alone_issue_hold === 1'b1;
+    alone_cycles(1);
+    if (!held) begin
+      alone_r_op   = alone_p_op;
+      alone_r_dest = alone_p_dest;
+      alone_p_op   = accepted;
+      alone_p_dest = issued_dest;
+    end
+    if (alone_pending_p_valid !== (alone_p_op && alone_live(alone_p_dest)) ||
+        (alone_pending_p_valid === 1'b1 && alone_pending_p_tag !== alone_p_dest))
+      bench.fail($sformatf("cluster alone: pending_p_valid %b tag %0d, P %s dest %0d",
+                           alone_pending_p_valid, alone_pending_p_tag,
+                           alone_p_op ? "holds" : "is empty, last", alone_p_dest));
+    if (alone_pending_r_valid !== (alone_r_op && alone_live(alone_r_dest)) ||
+        (alone_pending_r_valid === 1'b1 && alone_pending_r_tag !== alone_r_dest))
+      bench.fail($sformatf("cluster alone: pending_r_valid %b tag %0d, R %s dest %0d",
+                           alone_pending_r_valid, alone_pending_r_tag,
+                           alone_r_op ? "holds" : "is empty, last", alone_r_dest));
+    alone_pending_checks++;
+  endtask
+
+  // Every payload entry dispatched with dest 0, a live dest or one at or
+  // above ENTRIES, boundaries included, then issued back to back in order and
+  // again in a random order with gaps. Sources are tag 0, so nothing holds.
+  task automatic run_pending_export();
+    tag_t     dest [PAYLOAD_ENTRIES];
+    int       order [$];
+    int       shuffled [$];
+    payload_t payload;
+    bit       accepted;
+    int       issued;
+    int       live;
+    alone_p_op           = 1'b0;
+    alone_p_dest         = '0;
+    alone_r_op           = 1'b0;
+    alone_r_dest         = '0;
+    alone_pending_checks = 0;
+    issued               = 0;
+    live                 = 0;
+    foreach (dest[k]) begin
+      case (k)
+        0:       dest[k] = '0;
+        1:       dest[k] = tag_t'(1);
+        2:       dest[k] = tag_t'(ENTRIES - 1);
+        3:       dest[k] = tag_t'(ENTRIES);
+        4:       dest[k] = tag_t'(TAG_SPACE - 1);
+        default: case (k % 3)
+                   0:       dest[k] = '0;
+                   1:       dest[k] = tag_t'($urandom_range(ENTRIES - 1, 1));
+                   default: dest[k] = tag_t'($urandom_range(TAG_SPACE - 1, ENTRIES));
+                 endcase
+      endcase
+      payload           = '0;
+      payload.opcode    = bench.random_alu_opcode();
+      payload.use_imm   = 1'b1;
+      payload.immediate = bench.random_immediate();
+      payload.dest      = dest[k];
+      alone_dispatch_valid   = 1'b1;
+      alone_dispatch_index   = INDEX_BITS'(k);
+      alone_dispatch_payload = payload;
+      alone_pending_cycle('0, accepted);
+    end
+
+    for (int k = 0; k < PAYLOAD_ENTRIES; k++)
+      shuffled.push_back(k);
+    shuffled.shuffle();
+    for (int k = 0; k < PAYLOAD_ENTRIES; k++)
+      order.push_back(k);
+    order = {order, shuffled};
+    foreach (order[n]) begin
+      if (n >= PAYLOAD_ENTRIES && $urandom_range(2, 0) == 0)
+        alone_pending_cycle('0, accepted);
+      do begin
+        alone_issue_valid = 1'b1;
+        alone_issue_index = INDEX_BITS'(order[n]);
+        alone_pending_cycle(dest[order[n]], accepted);
+      end while (!accepted);
+      issued++;
+      live += int'(alone_live(dest[order[n]]));
+    end
+    repeat (3)
+      alone_pending_cycle('0, accepted);
+    $display("pending export: %0d operations issued, %0d with a live dest, %0d cycles checked", issued, live,
+             alone_pending_checks);
   endtask
 
   // ==========================================================================
@@ -1081,6 +1199,7 @@ module exu_tb;
     if (double_holds == 0)
       bench.fail("the contract_break run held no operation twice");
     run_entry_gate();
+    run_pending_export();
     final_checks();
   endtask
 
@@ -3243,6 +3362,9 @@ module exu_tb;
     alone_rst_n            = 1'b1;
     alone_debug_valid      = 1'b0;
     alone_debug_tag        = '0;
+    alone_issue_index      = '0;
+    alone_dispatch_index   = '0;
+    alone_dispatch_payload = '0;
     alone_quiet();
   endtask
 

@@ -103,8 +103,8 @@ step. In release 1.7 `scan_en` was held constant in both modes, so its
 | Local chain, cycles per operation | at most 1.0 | 1.0 | bench `chains` |
 | Remote chain, cycles per operation | at most 2.0 | 2.0 | bench `chains` |
 | Issue to result, cycles | at most 5 | 5 | bench `chains` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | sign-off and release runs |
-| Line / branch coverage | 90% / 90% | 100% / 100% at both levels, one arm excluded in exu | sign-off runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | exu 30 of 30 / 20 of 20, exu_cluster 29 of 30 / 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit 0981fc0 |
+| Line / branch coverage | 90% / 90% | 100% / 100% at both levels (exu 418 lines, 141 branches, one arm excluded; exu_cluster 194 and 56) | the same runs |
 | Cells per cluster | about 39,600 corrected plan, ceiling 56,000 | 40,562 (synthesis), 46,074 (placed), 36,097 of them neither buffers nor ties | cluster run 17 |
 | Cells at the top, clusters aside | about 11,900 planned, ceiling 22,000 | 7,650 (synthesis), 22,269 (placed), 7,315 of them neither buffers nor ties | route 20 |
 | Setup WNS, exu_cluster, func, SS / TT / FF | 0 | +1.3 / +65.9 / +99.9 ps | cluster run 17 |
@@ -145,8 +145,8 @@ design exists. The items below are open in the project's own terms:
   (flat timing, boundary check with the `scan_en` group in `scan_shift`,
   clock tree, idle power), the scan and reset simulations on its netlists
   and the hand-off with the port-by-port model check have not been run.
-  Cluster run 18 was still in its clock tree stage when this commit was
-  made.
+  Cluster run 18 reached global route at -10.4 ps of setup and +11.1 ps
+  of hold, and was in detailed routing when this commit was made.
 - On a trial on the cluster's global-route database, the corrected model
   read within 1.8 ps of the sign-off timing on setup at every input and
   within 2.7 ps on input hold, but up to 225.9 ps high on hold at the
@@ -155,6 +155,13 @@ design exists. The items below are open in the project's own terms:
   hold until the hand-off carries an early model of each corner. Its
   10 ps tolerance is below the top's setup margin but above its hold
   margin at FF (+4.3 ps in release 1.7).
+- The cluster's mutant draw on the bench of commit 0981fc0 left one
+  survivor: the payload store's dest copy taking tag 0 as live, which raises
+  only that cluster's own `pending_p_valid` for a dest of 0, ignored by every
+  peer. The bench now compares the `pending_*` outputs of the cluster that it
+  drives alone with the live dests of its P and R operations, and catches
+  that mutant in a patched copy of the RTL, but the sign-off draw has not
+  been run again on it.
 - The boundary check counts `scan_in` and `scan_out` in neither mode: their
   cluster budget in `scan_shift` is the same half period as the top's own
   port budget, so the levels do not divide the period on them.
@@ -216,8 +223,9 @@ It places `exu_cluster` through global placement with its gate checks and the
 floorplan check, runs `signoff` on both levels for the lock, design, bench,
 mutants and coverage, runs the top-level bench's reset cases on the RTL and
 on two patched copies that it must catch (`make reset-cases`), synthesizes
-the top and runs `signoff --early` on each level. It took 648 s on commit
-a830218 with an empty `HOME`, while a release build shared the machine. Other targets:
+the top and runs `signoff --early` on each level. It passed in 1,474 s on
+commit 0981fc0 with an empty `HOME`, while the cluster's flow and two
+sign-off function runs shared the machine, above the 20 minutes it aims at. Other targets:
 
 | Command | Does |
 |---|---|

@@ -243,12 +243,17 @@ their own holds do, so the check is exact.
 A match counts only against a peer operation that was already in that peer's
 P or R stage in the held operation's own first cycle in P, so against one
 accepted at the same edge or earlier. For each source and each peer the
-cluster keeps a flag, set in the operation's first cycle in P when that peer's
-``pending_r_tag`` or ``pending_p_tag`` matches the source, and cleared in the
-first cycle in which neither matches any more. The flags follow the operation
-from P into R. A peer operation accepted later can only be a new producer of a
-tag whose old value the operation reads, which breaks rule C10 in the cycles
-that the block shows, and it never holds the operation.
+cluster keeps two flags that follow such an operation through the peer's
+pipeline, one for the peer's R stage and one for its P stage. In the
+operation's first cycle in P both are open. In every later cycle the R flag
+is set when the peer's ``pending_r_tag`` matches the source and either flag
+was set in the cycle before, and the P flag when ``pending_p_tag`` matches and
+the P flag was set before, because an operation on a peer's P stage can only
+be on its P or R stage one cycle later, and one on its R stage only on its R
+stage. The flags follow the operation from P into R. A peer operation
+accepted later can only be a new producer of a tag whose old value the
+operation reads, which breaks rule C10 in the cycles that the block shows,
+and it never holds the operation.
 
 Under the scheduler rules, with C9 and C10 counted from the cycles that the
 block really shows, every match is with the source's real producer, and the

@@ -29,12 +29,13 @@ module exu_interlock
 
   // An operation is held only by peer operations that were already in a
   // peer's P or R stage in its own first cycle in P, so by operations
-  // accepted at the same edge or earlier. For each source and each peer a
-  // flag records such a match in that first cycle and stays set while the
-  // peer's R or P stage still matches; it follows the operation from P into
-  // R. A peer operation accepted later, which can only be a new producer of
-  // a tag whose old value the operation reads (rule C10 broken in the cycles
-  // that the block shows), never holds it.
+  // accepted at the same edge or earlier. For each source and each peer two
+  // flags follow such an operation through the peer's pipeline: one for the
+  // peer's R stage and one for its P stage. An operation on the peer's P
+  // stage can only be on its P or R stage one cycle later, and one on its R
+  // stage only on its R stage, so a tag that later shows on the peer's P
+  // stage alone, after the flagged operation moved to R, belongs to a
+  // younger operation and never holds this one.
   //
   // Under the scheduler rules, with C9 and C10 counted from the cycles that
   // the block shows, every match is with the source's real producer and the
@@ -53,14 +54,14 @@ module exu_interlock
   // operation now is in its P, R or E stage next cycle, so a match means the
   // source cannot yet be taken from a bus or the file. A peer only exports
   // live destinations, and next_live is clear for unused or non-live sources.
-  logic [PEERS-1:0][1:0] match;
+  logic [PEERS-1:0][1:0] r_match;
+  logic [PEERS-1:0][1:0] p_match;
 
   always_comb begin
     for (int j = 0; j < PEERS; j++) begin
       for (int s = 0; s < 2; s++) begin
-        match[j][s] = next_live[s]
-                    & ((peer_pending_r_valid[j] & (peer_pending_r_tag[j] == next_tag[s]))
-                     | (peer_pending_p_valid[j] & (peer_pending_p_tag[j] == next_tag[s])));
+        r_match[j][s] = next_live[s] & peer_pending_r_valid[j] & (peer_pending_r_tag[j] == next_tag[s]);
+        p_match[j][s] = next_live[s] & peer_pending_p_valid[j] & (peer_pending_p_tag[j] == next_tag[s]);
       end
     end
   end
@@ -68,28 +69,36 @@ module exu_interlock
   // ------------------------------------------------------------------ match of the P operation
   // The same compare for the P operation, which differs from the R-next
   // operation while R holds and P waits behind it.
-  logic [PEERS-1:0][1:0] p_match;
+  logic [PEERS-1:0][1:0] waiting_r_match;
+  logic [PEERS-1:0][1:0] waiting_p_match;
 
   always_comb begin
     for (int j = 0; j < PEERS; j++) begin
       for (int s = 0; s < 2; s++) begin
-        p_match[j][s] = p_live[s]
-                      & ((peer_pending_r_valid[j] & (peer_pending_r_tag[j] == p_tag[s]))
-                       | (peer_pending_p_valid[j] & (peer_pending_p_tag[j] == p_tag[s])));
+        waiting_r_match[j][s] = p_live[s] & peer_pending_r_valid[j] & (peer_pending_r_tag[j] == p_tag[s]);
+        waiting_p_match[j][s] = p_live[s] & peer_pending_p_valid[j] & (peer_pending_p_tag[j] == p_tag[s]);
       end
     end
   end
 
   // ------------------------------------------------------------------ flags
-  // p_new marks the P operation's first cycle. It takes the ungated clock,
-  // because the cluster's own clock may be stopped at the edge that accepts
-  // an issue into an idle cluster. The flags take the cluster's clock, which
-  // runs in every cycle with an operation in P or R.
+  // Each registered flag pair gives the peer stages on which a flagged
+  // operation can be in the current cycle. p_new marks the P operation's
+  // first cycle, in which every peer P or R operation counts. It takes the
+  // ungated clock, because the cluster's own clock may be stopped at the
+  // edge that accepts an issue into an idle cluster. The flags take the
+  // cluster's clock, which runs in every cycle with an operation in P or R.
   logic                   p_new;
-  logic [PEERS-1:0][1:0]  p_flag_q;
-  logic [PEERS-1:0][1:0]  r_flag_q;
-  logic [PEERS-1:0][1:0]  select;
-  logic [PEERS-1:0][1:0]  r_flag;
+  logic [PEERS-1:0][1:0]  waiting_on_r_q;
+  logic [PEERS-1:0][1:0]  waiting_on_p_q;
+  logic [PEERS-1:0][1:0]  held_on_r_q;
+  logic [PEERS-1:0][1:0]  held_on_p_q;
+  logic [PEERS-1:0][1:0]  waiting_on_r;
+  logic [PEERS-1:0][1:0]  waiting_on_p;
+  logic [PEERS-1:0][1:0]  select_r;
+  logic [PEERS-1:0][1:0]  select_p;
+  logic [PEERS-1:0][1:0]  on_r;
+  logic [PEERS-1:0][1:0]  on_p;
   logic [COUNT_BITS-1:0]  hold_count;
   logic                   hold_next;
 
@@ -100,28 +109,38 @@ module exu_interlock
       p_new <= accept;
   end
 
-  // The R-next operation's flags, from registers only: the R operation's
-  // while R holds, else the P operation's, all set in its first cycle.
-  assign select = hold ? r_flag_q : (p_new ? '1 : p_flag_q);
-  assign r_flag = match & select;
+  // P operation's flags now
+  assign waiting_on_r = waiting_r_match & (p_new ? '1 : waiting_on_r_q);
+  assign waiting_on_p = waiting_p_match & (p_new ? '1 : waiting_on_p_q);
+
+  // R-next operation's flags, from registers only: the R operation's while
+  // R holds, else the P operation's
+  assign select_r = hold ? held_on_r_q : (p_new ? '1 : waiting_on_r_q);
+  assign select_p = hold ? held_on_p_q : (p_new ? '1 : waiting_on_p_q);
+  assign on_r     = r_match & select_r;
+  assign on_p     = p_match & select_p;
 
   // ------------------------------------------------------------------ hold register
   always_comb begin
-    hold_next = (|r_flag) & (hold_count != COUNT_BITS'(HOLD_LIMIT));
+    hold_next = (|on_r | |on_p) & (hold_count != COUNT_BITS'(HOLD_LIMIT));
   end
 
   always_ff @(posedge cluster_clk) begin
     if (!rst_n) begin
-      hold       <= 1'b0;
-      hold_count <= '0;
-      p_flag_q   <= '0;
-      r_flag_q   <= '0;
+      hold           <= 1'b0;
+      hold_count     <= '0;
+      waiting_on_r_q <= '0;
+      waiting_on_p_q <= '0;
+      held_on_r_q    <= '0;
+      held_on_p_q    <= '0;
     end
     else begin
-      hold       <= hold_next;
-      hold_count <= hold_next ? hold_count + 1'b1 : '0;
-      p_flag_q   <= p_match & (p_new ? '1 : p_flag_q);
-      r_flag_q   <= r_flag;
+      hold           <= hold_next;
+      hold_count     <= hold_next ? hold_count + 1'b1 : '0;
+      waiting_on_r_q <= waiting_on_r | waiting_on_p;
+      waiting_on_p_q <= waiting_on_p;
+      held_on_r_q    <= on_r | on_p;
+      held_on_p_q    <= on_p;
     end
   end
 

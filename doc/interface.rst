@@ -355,9 +355,11 @@ CLUSTER_ENABLE bit c enables issue to cluster c. A disabled cluster keeps
 
 PARITY_INJECT bit c, written as 1, sends one ``parity_inject`` pulse to cluster
 c and sets read-back bit c. A 0 has no effect. The cluster's next result with
-a live dest then leaves with inverted parity. The read-back bit clears when a
-result with a live tag and wrong parity leaves cluster c's spine register,
-which can only be the injected one. If a second injection is written while the
+a live dest then leaves with inverted parity. For a write performed in
+``clk`` cycle x, the first result that can take the injection is the one in E
+in cycle x+2. The read-back bit clears at the end of the cycle in which that
+result is in cluster c's spine register, its ``result_valid`` cycle, since a
+result with a live tag and wrong parity there can only be the injected one. If a second injection is written while the
 first injected result is between the cluster and the spine register, the bit
 can therefore read 0 although the second injection is still pending.
 
@@ -368,7 +370,7 @@ the log.
 
 PARITY_LOG_c keeps the first parity error in cluster c since it was last
 cleared. Bit 31 is set with the error's read port in bit 8 and its tag in
-[6:0]. A later error while bit 31 is set only sets the overflow bit 30. A write
+[6:0]. Read port 0 reads src1 and port 1 reads src2. A later error while bit 31 is set only sets the overflow bit 30. A write
 to the register clears it.
 
 HOLD_COUNT_c counts the ``clk`` cycles in which ``issue_hold[c]`` is high. It
@@ -396,7 +398,7 @@ sends one ``debug_valid`` cycle to the named cluster with the tag held on
 sets, error takes ``debug_parity_error`` and DEBUG_DATA_LO and DEBUG_DATA_HI
 take the word. Without a hold, done is set at the sixth ``clk`` edge after the
 cycle in which the write is performed, and one edge later if the cluster holds
-when the request arrives. A non-live tag reads zero with no error.
+in any cycle from the request until the slot reaches R. A non-live tag reads zero with no error.
 
 
 Scheduler Contract
@@ -418,7 +420,9 @@ leave no time to use ``issue_ready``, ``issue_hold``, ``wakeup_*`` or
 ``issue_ready`` is low is simply not accepted, and the scheduler learns this
 at the next edge. ``issue_hold`` and ``wakeup_*`` confirm what the scheduler
 has predicted, and they serve a scheduler that breaks the contract. No rule
-depends on them.
+depends on them. An operation that is held without prediction, which only a
+broken C5 or C6 gives, leaves R and writes one cycle later for each such hold,
+as ``issue_hold`` shows, and C9 and C10 then count from those cycles.
 
 An operation X is speculative when it is accepted under C6. X is late when it
 is speculative, or when cl(X) accepted a speculative operation at edge
@@ -519,10 +523,10 @@ C9       in a cycle in which two write buses carry t into one copy, that
 C10      Y may take Z's value. A Y in another cluster accepted at edge z
          reaches R in cycle z+1, is held twice by Z's dest and takes Z's
          value from its spine bus. A Z accepted after Y never holds Y
-         (specification, registered interlock). Two operations accepted at the same edge in different
-         clusters that each read the old value of the other's dest hold each
-         other for 63 cycles, the interlock's hold limit, and then both take
-         the old values.
+         (specification, section Registered interlock). Two operations
+         accepted at the same edge in different clusters that each read the
+         old value of the other's dest hold each other for 63 cycles, the
+         interlock's hold limit, and then both take the old values.
 ======== ====================================================================
 
 The OR of C9 stays in the copy that took both writes until t is written
@@ -535,7 +539,9 @@ Same-Cycle Meets and Ordering
 =============================
 
 The table below gives the outcome wherever two requests meet on one address or
-resource in one cycle, or states that the order is free.
+resource in one cycle, or states that the order is free. For the meets with a
+log clear and a PARITY_STATUS write, a parity error belongs to its operation's
+E cycle, acc(X)+2, or acc(X)+3 if X is late.
 
 +------------------------------------+----------------------------------------------------+
 | Meet                               | Outcome                                            |
@@ -628,6 +634,9 @@ The ports stop and resume taking requests around a core reset as follows.
 |                                | edge at or after e+2       | edge at or after r+2       |
 +--------------------------------+----------------------------+----------------------------+
 
+A write or read that waits through the core reset is offered its ready from
+the first ``axi_clk`` edge at or after r+2.
+
 ``wakeup_valid`` and ``issue_hold`` may still show operations in flight in
 cycles e+1 and e+2, and ``result_valid`` in cycle e+1. From cycle e+3 (for
 ``result_valid`` from cycle e+2) until the first operation after the reset,
@@ -701,18 +710,8 @@ input budget at the block's outputs, and one clocked later loses it at the
 block's inputs.
 
 The insertion delay is the mean ``clk`` arrival at the block's registers,
-counted from the ``clk`` port. The values measured so far are given below.
-The top is not routed yet, so its figure comes from global route, and the FF
-figure of the top has not been measured.
-
-======== ============================== ====================================
-Corner   Insertion delay (ps)           Source
-======== ============================== ====================================
-SS       598 (top registers, mean)      top at global route, cluster views
-                                        after the cluster's clock tree
-SS       355 (cluster alone)            the cluster's sign-off run
-FF       202 (cluster alone)            the cluster's sign-off run
-======== ============================== ====================================
+counted from the ``clk`` port. Its value at each corner, from the released
+layout, is given in the integration datasheet, section Clocks.
 
 
 Testbench Runs and Figures

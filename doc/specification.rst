@@ -359,9 +359,11 @@ Under these rules no operation is held twice and none is delayed by more than
 one cycle, so every result reaches ``result_*`` at most five cycles after its
 issue. ``issue_hold`` and ``wakeup_*`` confirm the scheduler's prediction. A
 scheduler that breaks the cross-cluster rules still gets correct data from the
-interlock, with a longer latency, as long as the tag reuse rules hold in the
-cycles that the block really shows. Breaking the payload, load or tag reuse
-rules gives wrong or unknown data. No schedule holds a cluster for ever.
+interlock, with a longer latency, when it counts the tag reuse rules from the
+cycles that the block really shows, in which each unpredicted hold delays the
+held operation's exit from R and its writes by one cycle. Breaking the
+payload, load or tag reuse rules gives wrong or unknown data. No schedule
+holds a cluster for ever.
 
 
 Operations and Payload
@@ -590,8 +592,8 @@ effect as follows.
 +----------------+----------------------------------------------------------------+
 | edge r+3       | Earliest accepted issue.                                       |
 +----------------+----------------------------------------------------------------+
-| r+2 or r+3     | The AXI ready outputs may rise again at the first ``axi_clk``  |
-|                | edge at or after edge r+2.                                     |
+| r+2 or r+3     | A write or read that waits through the reset is offered its    |
+|                | ready from the first ``axi_clk`` edge at or after edge r+2.    |
 +----------------+----------------------------------------------------------------+
 
 Loads presented in cycles e to r and dispatch writes presented in cycles e+2
@@ -653,6 +655,10 @@ every scan flop, so every gate is open during shift. ``scan_en`` is timed to
 all of these pins in ``scan_shift``, with an input delay of 5,000 ps at the
 top's port and a budget of 7,500 ps at the cluster pins (section `Cluster port
 budgets`_).
+
+After scan shift both resets are applied, and every payload entry is
+dispatched again before it is issued, because shift changes the destination
+copy but not the payload macro.
 
 
 Clock Gating and Power

@@ -1200,15 +1200,19 @@ and one bit per tag and copy that says whether the copy holds the latest
 value. It contains only the stalls and bypasses of this specification.
 
 The interlock follows section `Registered interlock`_. Each operation in P or
-R carries one flag for each peer and each tag that it reads. The flags are set
-as the operation enters P, and every cycle keeps only those whose peer still
-has a P or R operation that makes the tag. This gives the flags that the RTL
-sets from the match in the operation's first cycle in P. The hold is set when
-the operation that will be in R in the next cycle has a flag left, and it
-clears after ``HOLD_LIMIT`` consecutive held cycles. The RTL's limit is 63.
-The model's limit is a constant of each run. In a run that must pass it is
-above the longest hold that the run reaches. The limit of ``early_reuse``, 6,
-is above the longest hold of ``break_order``, and that run shows the limit
+R carries two flags for each peer and each tag that it reads, one for the
+peer's R stage and one for its P stage, stored already matched against the
+peers' P and R operations of the current cycle. In the operation's first
+cycle in P, the R flag is set when the peer's R operation makes the tag, and
+the P flag when its P operation does. In every later cycle the R flag is set
+when the peer's R operation makes the tag and either flag was set in the
+cycle before, and the P flag when the peer's P operation makes the tag and
+the P flag was set before. The hold is set when the operation that will be
+in R in the next cycle has a flag set, and it clears after ``HOLD_LIMIT``
+consecutive held cycles. The RTL's limit is 63. The model's limit is a
+constant of each run. In a run that must pass it is above the longest hold
+that the run reaches. The limit of ``early_reuse`` and ``younger_producer``,
+6, is above the longest hold of ``break_order``, and both runs show the limit
 ending a wait.
 
 It uses the smallest configuration at which requests collide: three clusters,
@@ -1240,6 +1244,8 @@ The model checks the following.
   the rule before the flags, so they change no hold.
 - No hold lasts ``HOLD_LIMIT`` consecutive cycles, so the limit never ends a
   hold.
+- Under ``REUSE_IN_R``, every hold matches a peer operation that was accepted
+  no later than the held one and is still in the peer's P or R stage.
 - From every state the model can reach a state in which no cluster holds.
 
 Cover statements show that each operand source is reached: operand register
@@ -1251,7 +1257,7 @@ lets a consumer reach R one cycle before its load (rule C7), and ``SPEC_ONLY``
 delays a normal remote dependent only behind a speculative producer, not
 behind one that waits in P behind a held operation (rule C5).
 
-Two more switches break rules C5, C6 and C10 in the ways that the outcome
+Three more switches break rules C5, C6 and C10 in the ways that the outcome
 table of the interface describes. ``BREAK_ORDER`` is run with
 ``OLD_CONTRACT`` and without the timing and prediction checks. It also
 accepts a dependent in another cluster at its producer's own edge, so the
@@ -1266,7 +1272,18 @@ or is in P, which breaks C10. Such a reader may take the old or the new
 value, so the run checks no operand. It drops the check against the compare
 of tags alone and the bound on holds as well, and keeps the other checks of
 ``BREAK_ORDER``. Its covers show a hold that the flags change and a hold
-that the limit ends.
+that the limit ends. ``REUSE_IN_R``, run with ``EARLY_REUSE``, also lets the
+allocator give a tag a new producer in the cluster whose R operation makes
+the tag. That operation leaves R at the same edge, so C9 is kept, and
+readers of the old value in R do not delay the new producer. The run breaks
+C10 as a reader does that is accepted at its producer's edge in another
+cluster and held there while a new producer of the tag follows the old one
+in its cluster. Each operation counts the peer operations that were accepted
+no later than itself and are still in the peer's P or R stage, and the run
+asserts that every hold matches one of them, as row C10 of the interface
+requires. With one flag per peer and tag, kept while any peer P or R
+operation makes the tag, the run stops on "held by a younger operation" in
+that case.
 
 The model writer had to decide the following, and the RTL and this
 specification agree with each decision.
@@ -1274,7 +1291,8 @@ specification agree with each decision.
 - A tag gets a new producer only when its last producer has left S and no
   operation that reads it is in P, R or E. This is stricter than rules C9 and
   C10 of the interface, which the model therefore does not check, and
-  ``early_reuse`` breaks C10 on purpose. The testbench asserts them.
+  ``early_reuse`` and ``younger_producer`` break C10 on purpose. The
+  testbench asserts them.
 - The scheduler learns of a load two cycles before it is on ``load_*`` and may
   issue a consumer from then on, so the consumer reaches R no earlier than the
   load's cycle.
@@ -1297,8 +1315,9 @@ clusters and their sizes only. The ``break_order`` runs use the default size
 only. At that size ``early_reuse`` took 278 s and at the pair size 219 s of
 the 300 s limit, so it runs with two tags, five operations and one source, and
 leaves out three live tags and operations that read two tags.
+``younger_producer`` runs at the same size.
 
-``make model`` runs ten configurations of the one model, each with a time
+``make model`` runs eleven configurations of the one model, each with a time
 limit of 300 s and two threads. A run that must fail passes only when it stops
 on its named assertion. The figures below are from one run of ``make model``
 on this machine, which ran other jobs at the same time, and the ranges of
@@ -1308,27 +1327,31 @@ depends on the order in which the two threads reach the error.
 =================== ================================= ============================== =========== ========
 Run                 Size                              Outcome                        States      Time (s)
 =================== ================================= ============================== =========== ========
-chain               3 tags, 4 operations, 1 source    no error                       1,452,601   144
-pair                2 tags, 5 operations, 2 sources   no error                       1,512,655   126
-chain_any_order     chain size, old contract, data    no error, at most 3 holds      1,691,113   160
+chain               3 tags, 4 operations, 1 source    no error                       1,452,601   113
+pair                2 tags, 5 operations, 2 sources   no error                       1,512,655   92
+chain_any_order     chain size, old contract, data    no error, at most 3 holds      1,691,113   130
                     and hold bound only
-pair_any_order      pair size, as above               no error, at most 2 holds      1,700,204   122
-old_contract        pair size, contract of R1         stops on "operation held       about 0.2 M 11
+pair_any_order      pair size, as above               no error, at most 2 holds      1,700,204   105
+old_contract        pair size, contract of R1         stops on "operation held       about 0.2 M 9 to 11
                                                       twice"
 early_load          pair size, load known 3 cycles    stops on "stale operand"       1 k to 13 k 1
                     ahead
 spec_only           pair size, normal reader delayed  stops on "hold not predicted"  0.2 M to    8 to 30
                     only behind a speculative                                        0.6 M
                     producer
-break_order         chain size, as chain_any_order    no error, at most 5 holds      1,874,258   189
+break_order         chain size, as chain_any_order    no error, at most 5 holds      1,874,258   143
                     with dependents also at the
                     producer's edge, limit 6
-break_order_limit   as break_order, limit 5           stops on "hold reached the     1.2 M to    94 to 101
+break_order_limit   as break_order, limit 5           stops on "hold reached the     1.2 M to    66 to 101
                                                       limit"                         1.6 M
-early_reuse         2 tags, 5 operations, 1 source,   no error, limit ends a hold    608,415     44
+early_reuse         2 tags, 5 operations, 1 source,   no error, limit ends a hold    608,415     30
                     as break_order with new
                     producers beside old readers in
                     issue and P, limit 6
+younger_producer    as early_reuse, also with new     no error, no hold by a later   2,145,848   117
+                    producers behind the old one in   operation
+                    its R stage and beside old
+                    readers in R, limit 6
 =================== ================================= ============================== =========== ========
 
 Three results bear on the rest of this document. A normal reader in another
@@ -1345,9 +1368,9 @@ when the operation waits behind a held operation of its own cluster that cycle
 is spent in P, with no ``issue_hold`` of its own, so ``HOLD_COUNT`` counts held
 cycles rather than operations.
 
-The last three runs bear on the interlock's flags and hold limit. In every run
-but ``early_reuse`` the flags change no hold, also with dependents accepted
-at any edge. Under ``BREAK_ORDER`` every source in E is still the latest value
+The last four runs bear on the interlock's flags and hold limit. In every run
+but ``early_reuse`` and ``younger_producer`` the flags change no hold, also
+with dependents accepted at any edge. Under ``BREAK_ORDER`` every source in E is still the latest value
 of its tag, which is the outcome that row C5, C6 gives, and the longest hold
 lasts five cycles, far below the RTL's 63. In the traces on which
 ``break_order_limit`` stopped in two runs of ``make model``, the hold that
@@ -1357,6 +1380,8 @@ dependents at their producers' edges. In ``early_reuse`` the limit ends a
 hold. With that cover made an assertion, the run stopped on two operations
 accepted at one edge in two clusters, each reading the tag that the other
 makes, both held for the six cycles of the limit, as row C10 describes.
+In ``younger_producer`` a compare of tags alone would hold a reader behind a
+later producer of its tag, and the flags never do.
 
 
 Status

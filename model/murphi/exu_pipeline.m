@@ -50,14 +50,22 @@
 --   the earliest in the cycle the load is on load_*, as the contract allows.
 --   Latency is counted as delay: cycles an operation is held in R or stalled
 --   in P. The result is on result_* four cycles plus the delay after issue.
---   The interlock keeps a flag per peer and tag read. An operation enters P
---   with the flags of its tags set, and every cycle clears those whose peer
---   has no P or R operation making the tag, which gives the flags that the
---   RTL sets from the match in the first P cycle. The hold is any flag left
---   on the operation in R next cycle, cleared after HOLD_LIMIT consecutive
---   held cycles. The RTL's limit is 63. The model's is smaller, and every run
---   without EARLY_REUSE asserts that no hold reaches it and that the flags
---   give the hold of the compare by tag alone.
+--   The interlock keeps two flags per peer and tag read, one for the peer's
+--   R stage and one for its P stage, and stores them already matched against
+--   the peers' P and R operations of the cycle. In the first P cycle both are
+--   open. Later the R flag is set when the peer's R operation makes the tag
+--   and either flag was set the cycle before, the P flag when the peer's P
+--   operation makes the tag and the P flag was set before. The hold is any
+--   flag of the operation in R next cycle, cleared after HOLD_LIMIT
+--   consecutive held cycles. The RTL's limit is 63. The model's is smaller,
+--   and every run without EARLY_REUSE asserts that no hold reaches it and
+--   that the flags give the hold of the compare by tag alone.
+--   REUSE_IN_R, run with EARLY_REUSE, also gives a tag a new producer in the
+--   cluster whose R operation makes it, and lets readers in R pass too. The
+--   issue rules are closed while that cluster holds, so the old producer
+--   leaves R at the same edge and C9 stays kept. Each operation then counts
+--   the peer operations accepted no later than itself that are still in the
+--   peer's P or R stage, and every hold must match one of them.
 
 -- ============================================================================
 -- Configuration
@@ -72,6 +80,7 @@ const
   OLD_CONTRACT : false;  -- any-cluster dependent the cycle after acceptance
   BREAK_ORDER  : false;  -- with OLD_CONTRACT, also at the producer's edge
   EARLY_REUSE  : false;  -- new producer while an old reader is in issue or P
+  REUSE_IN_R   : false;  -- with EARLY_REUSE, also behind its producer in R
   CHECK_TIMING : true;   -- one hold at most, result within five cycles
   LOAD_LEAD    : 2;      -- 3 lets a consumer reach R a cycle before its load
   SPEC_ONLY    : false;  -- only a speculative producer delays a normal reader
@@ -86,6 +95,7 @@ type
   Count   : 0 .. HOLD_LIMIT;
   Delay   : 0 .. 2;
   Lead    : 0 .. LOAD_LEAD;
+  Older   : 0 .. 2;
   Number  : 0 .. 4 * CLUSTERS;
   Select  : enum { FROM_OPERAND, FROM_OWN, FROM_SPINE, FROM_LOAD };
   Place   : enum { NOWHERE, IN_ISSUE, IN_P, IN_R };
@@ -93,6 +103,12 @@ type
   Tag : record
     live : boolean;
     id   : TagId;
+  end;
+
+  -- peer stages on which the flagged producer is this cycle
+  Flag : record
+    on_r : boolean;
+    on_p : boolean;
   end;
 
   -- issue, P and R slots
@@ -104,7 +120,8 @@ type
     late  : boolean;    -- spec, or behind a speculative issue of its cluster
     holds : Count;      -- cycles held in R
     delay : Delay;      -- cycles held in R or stalled in P, saturating
-    flags : array [Cluster] of array [TagId] of boolean;  -- interlock, per peer
+    flags : array [Cluster] of array [TagId] of Flag;  -- interlock, per peer
+    older : array [Cluster] of Older;                  -- REUSE_IN_R only
   end;
 
   Operand : record
@@ -112,6 +129,8 @@ type
     peer    : Cluster;  -- spine bus for FROM_SPINE
     current : boolean;  -- operand register holds the latest version
   end;
+
+  Lanes : array [Cluster] of boolean;
 
   -- E slot
   Execute : record
@@ -225,12 +244,44 @@ end;
 -- Scheduler contract
 -- ============================================================================
 
+-- a producer still in R has written no copy yet
 procedure Reallocate(t : TagId);
+var
+  behind : boolean;
 begin
+  behind := REUSE_IN_R & exists p : Cluster do Makes(read[p], t) end;
   for c : Cluster do
-    assert "tag freed before every copy was written" copy[c][t];
+    assert "tag freed before every copy was written" copy[c][t] | behind;
     copy[c][t] := false;
   end;
+end;
+
+-- loads, W, S, E and readers of t in flight
+function InUse(t : TagId) : boolean;
+var
+  busy : boolean;
+begin
+  busy := Carries(load_bus, t) | exists d : Lead do Carries(load[d], t) end;
+  for p : Cluster do
+    busy := busy | Carries(result[p], t) | Carries(spine[p], t) |
+            (execute[p].valid & (Carries(execute[p].dest, t) | execute[p].reads[t]));
+    if !REUSE_IN_R then
+      busy := busy | Reads(read[p], t);
+    end;
+    if !EARLY_REUSE then
+      busy := busy | Reads(issue[p], t) | Reads(payload[p], t);
+    end;
+  end;
+  return busy;
+end;
+
+-- t may get a new producer in c while its old one, c's R operation, leaves
+function Behind(c : Cluster; t : TagId) : boolean;
+begin
+  return REUSE_IN_R & Makes(read[c], t) & !InUse(t) &
+    forall p : Cluster do
+      !Makes(issue[p], t) & !Makes(payload[p], t) & (p = c | !Makes(read[p], t))
+    end;
 end;
 
 -- An operation in P with no delay was accepted at the last edge, one in R
@@ -267,7 +318,6 @@ end;
 procedure Derive();
 var
   room  : boolean;
-  busy  : boolean;
   place : Place;
   maker : Cluster;
 begin
@@ -277,16 +327,9 @@ begin
   end;
 
   for t : TagId do
-    -- producers, readers and loads of t in flight
-    busy  := Carries(load_bus, t) | exists d : Lead do Carries(load[d], t) end;
+    -- producers of t in issue, P or R
     place := NOWHERE;
     for p : Cluster do
-      busy := busy | Carries(result[p], t) | Carries(spine[p], t) |
-              (execute[p].valid & (Carries(execute[p].dest, t) | execute[p].reads[t])) |
-              Reads(read[p], t);
-      if !EARLY_REUSE then
-        busy := busy | Reads(issue[p], t) | Reads(payload[p], t);
-      end;
       if Makes(issue[p], t) then
         place := IN_ISSUE;
         maker := p;
@@ -298,7 +341,7 @@ begin
         maker := p;
       end;
     end;
-    free[t] := !busy & place = NOWHERE;
+    free[t] := !InUse(t) & place = NOWHERE;
 
     -- a reader in the producer's cluster, after its wakeup, or speculative
     for c : Cluster do
@@ -345,11 +388,6 @@ begin
   issue[c].late  := late;
   issue[c].holds := 0;
   issue[c].delay := 0;
-  for p : Cluster do
-    for t : TagId do
-      issue[c].flags[p][t] := p != c & issue[c].reads[t];
-    end;
-  end;
   Derive();
 end;
 
@@ -392,13 +430,40 @@ begin
     end;
 end;
 
--- flags whose peer still makes the tag
-procedure Match(var op : Operation);
+-- flags and older counts against the P and R operations just loaded. A
+-- producer on a peer's P stage can only be on its P or R stage a cycle later,
+-- and one on its R stage only on R.
+procedure Follow(var op : Operation; c : Cluster; fresh : boolean; moved : Lanes);
+var
+  was_r : boolean;
+  was_p : boolean;
 begin
   if op.valid then
     for p : Cluster do
       for t : TagId do
-        op.flags[p][t] := op.flags[p][t] & Pending(p, t);
+        if fresh then
+          was_r := p != c & op.reads[t];
+          was_p := was_r;
+        else
+          was_r := op.flags[p][t].on_r;
+          was_p := op.flags[p][t].on_p;
+        end;
+        op.flags[p][t].on_r := Makes(read[p], t) & (was_r | was_p);
+        op.flags[p][t].on_p := Makes(payload[p], t) & was_p;
+      end;
+
+      if REUSE_IN_R then
+        if fresh then
+          op.older[p] := 0;
+          if p != c & read[p].valid then
+            op.older[p] := op.older[p] + 1;
+          end;
+          if p != c & payload[p].valid then
+            op.older[p] := op.older[p] + 1;
+          end;
+        elsif moved[p] & op.older[p] > 0 then
+          op.older[p] := op.older[p] - 1;
+        end;
       end;
     end;
   end;
@@ -406,7 +471,39 @@ end;
 
 function Flagged(op : Operation) : boolean;
 begin
-  return op.valid & exists p : Cluster do exists t : TagId do op.flags[p][t] end end;
+  return op.valid &
+    exists p : Cluster do
+      exists t : TagId do
+        op.flags[p][t].on_r | op.flags[p][t].on_p
+      end
+    end;
+end;
+
+-- peer p's oldest op.older[p] operations in R and P, R first, make t
+function OlderMakes(op : Operation; p : Cluster; t : TagId) : boolean;
+var
+  left : Older;
+begin
+  left := op.older[p];
+  if read[p].valid then
+    if left = 0 then
+      return false;
+    end;
+    if Makes(read[p], t) then
+      return true;
+    end;
+    left := left - 1;
+  end;
+  return left > 0 & Makes(payload[p], t);
+end;
+
+function HeldByOlder(c : Cluster; op : Operation) : boolean;
+begin
+  return exists p : Cluster do
+    exists t : TagId do
+      p != c & op.reads[t] & OlderMakes(op, p, t)
+    end
+  end;
 end;
 
 -- R to E: select for the buses of the next cycle, operand register with
@@ -508,7 +605,7 @@ end;
 
 ruleset c : Cluster; d : TagId do
   rule "issue, dest only"
-    open[c] & free[d]
+    open[c] & (free[d] | Behind(c, d))
   ==>
   begin
     Issue(c, true, d, 0, d, d);
@@ -535,7 +632,7 @@ end;
 
 ruleset c : Cluster; d : TagId; a : TagId do
   rule "issue, dest and one source"
-    open[c] & d != a & free[d] & legal[c][a]
+    open[c] & d != a & (free[d] | Behind(c, d)) & legal[c][a]
   ==>
   begin
     Issue(c, true, d, 1, a, a);
@@ -544,7 +641,7 @@ end;
 
 ruleset c : Cluster; d : TagId; a : TagId; b : TagId do
   rule "issue, dest and two sources"
-    SOURCES = 2 & open[c] & a != b & d != a & d != b & free[d] &
+    SOURCES = 2 & open[c] & a != b & d != a & d != b & (free[d] | Behind(c, d)) &
     legal[c][a] & legal[c][b]
   ==>
   begin
@@ -577,6 +674,8 @@ var
   next_execute : array [Cluster] of Execute;
   next_result  : array [Cluster] of Tag;
   next_hold    : array [Cluster] of boolean;
+  held         : Lanes;
+  moved        : Lanes;
   next         : Operation;
   matched      : boolean;
   limited      : boolean;
@@ -615,7 +714,6 @@ begin
       next    := payload[c];
       limited := false;
     end;
-    Match(next);
     matched      := Flagged(next);
     next_hold[c] := matched & !limited;
     if !EARLY_REUSE then
@@ -624,6 +722,11 @@ begin
     end;
     cover "hold changed by the flags" !EARLY_REUSE | matched != Interlocked(c, next);
     cover "hold cut by the limit"     !EARLY_REUSE | (matched & limited);
+    if REUSE_IN_R then
+      assert "held by a younger operation" !next_hold[c] | HeldByOlder(c, next);
+    end;
+    cover "younger producer passed over"
+      !REUSE_IN_R | (Interlocked(c, next) & !HeldByOlder(c, next));
 
     -- the scheduler predicts a hold from its issue record alone: the
     -- operation accepted at the last edge was speculative and the cluster
@@ -639,7 +742,6 @@ begin
       next_read[c] := next;
       HeldCycle(next_read[c]);
       next_payload[c] := payload[c];
-      Match(next_payload[c]);
       if payload[c].valid then
         if !OLD_CONTRACT & payload[c].delay < 2 then
           next_payload[c].delay := payload[c].delay + 1;
@@ -666,6 +768,12 @@ begin
     end;
   end;
 
+  -- holds and R operations leaving at this edge
+  for c : Cluster do
+    held[c]  := hold[c];
+    moved[c] := read[c].valid & !hold[c];
+  end;
+
   for c : Cluster do
     spine[c]   := result[c];
     result[c]  := next_result[c];
@@ -674,6 +782,12 @@ begin
     payload[c] := next_payload[c];
     hold[c]    := next_hold[c];
     ClearOperation(issue[c]);
+  end;
+
+  -- flags of the new P and R operations
+  for c : Cluster do
+    Follow(read[c], c, false, moved);
+    Follow(payload[c], c, !held[c], moved);
   end;
 
   load_bus := load[0];

@@ -17,7 +17,7 @@ MODEL_CC      ?= cc
 # assertion it must stop on, so a crash, a time-out or another error fails it.
 
 MODEL_RUNS := chain pair chain_any_order pair_any_order old_contract early_load spec_only \
-              break_order break_order_limit early_reuse
+              break_order break_order_limit early_reuse younger_producer
 
 chain_SET              :=
 chain_EXPECT           := pass
@@ -43,6 +43,13 @@ break_order_limit_EXPECT := hold reached the limit
 early_reuse_SET          := TAGS=2 MAX_OPS=5 OLD_CONTRACT=true CHECK_TIMING=false BREAK_ORDER=true \
                             EARLY_REUSE=true HOLD_LIMIT=6
 early_reuse_EXPECT       := pass
+
+# A new producer behind the old one in its cluster, with a reader of the old
+# value held in another cluster, is younger than the reader and must never
+# hold it.
+younger_producer_SET     := TAGS=2 MAX_OPS=5 OLD_CONTRACT=true CHECK_TIMING=false BREAK_ORDER=true \
+                            EARLY_REUSE=true REUSE_IN_R=true HOLD_LIMIT=6
+younger_producer_EXPECT  := pass
 
 # ============================================================================
 # Targets

@@ -30,15 +30,24 @@ package exu_timing_model;
     bit     hold    [CLUSTERS];
 
     // Interlock flags (specification, registered interlock): per source and
-    // peer, set in an operation's first cycle in P when that peer's R or P
-    // dest matches the source, and kept while it still matches. p_flag
-    // belongs to the P operation, r_flag to the R operation; p_new marks
-    // the P operation's first cycle. hold_count counts consecutive held
-    // cycles; the hold is cleared after HOLD_LIMIT of them.
+    // peer two flags follow a peer operation that was already in the peer's
+    // P or R stage in the operation's first cycle in P, one for the peer's R
+    // stage and one for its P stage. In that first cycle both are open; in
+    // every later cycle the R flag is set when the peer's R dest matches and
+    // either flag was set the cycle before, and the P flag when the peer's P
+    // dest matches and the P flag was set before. The registers keep what
+    // the flags of the cycle before allow in this cycle: p_on_r and r_on_r
+    // (either flag was set) let the peer's R dest match, p_on_p and r_on_p
+    // (the P flag was set) its P dest. p_on_* belong to the P operation,
+    // r_on_* to the R operation; p_new marks the P operation's first cycle,
+    // in which both are open. hold_count counts consecutive held cycles; the
+    // hold is cleared after HOLD_LIMIT of them.
     localparam int HOLD_LIMIT = 63;
     bit     p_new      [CLUSTERS];
-    bit     p_flag     [CLUSTERS][CLUSTERS][2];
-    bit     r_flag     [CLUSTERS][CLUSTERS][2];
+    bit     p_on_r     [CLUSTERS][CLUSTERS][2];
+    bit     p_on_p     [CLUSTERS][CLUSTERS][2];
+    bit     r_on_r     [CLUSTERS][CLUSTERS][2];
+    bit     r_on_p     [CLUSTERS][CLUSTERS][2];
     int     hold_count [CLUSTERS];
 
     function new();
@@ -61,8 +70,10 @@ package exu_timing_model;
         hold_count[c] = 0;
         for (int peer = 0; peer < CLUSTERS; peer++)
           for (int s = 0; s < 2; s++) begin
-            p_flag[c][peer][s] = 1'b0;
-            r_flag[c][peer][s] = 1'b0;
+            p_on_r[c][peer][s] = 1'b0;
+            p_on_p[c][peer][s] = 1'b0;
+            r_on_r[c][peer][s] = 1'b0;
+            r_on_p[c][peer][s] = 1'b0;
           end
       end
     endfunction
@@ -104,31 +115,53 @@ package exu_timing_model;
       return hold[c] ? r_stage[c] : p_stage[c];
     endfunction
 
-    // Whether source s of an operation matches peer's R or P dest now.
-    function bit source_match(payload_t payload, int s, int peer);
-      tag_t tag;
-      if (s == 0 ? !src1_matches(payload) : !src2_matches(payload))
-        return 1'b0;
+    // The tag of source s of an operation, when the source is used and live.
+    function bit source_tag(payload_t payload, int s, output tag_t tag);
       tag = s == 0 ? payload.src1 : payload.src2;
-      return pending_r(peer, tag) || pending_p(peer, tag);
+      return s == 0 ? src1_matches(payload) : src2_matches(payload);
     endfunction
 
-    // Flags of the P operation at the end of this cycle: the match now, kept
-    // only where the flag was already set, except in its first cycle.
-    function bit p_flag_next(int c, int peer, int s);
+    // Whether source s of an operation matches peer's R dest (stage 0) or
+    // its P dest (stage 1) now.
+    function bit source_match(payload_t payload, int s, int peer, bit on_p);
+      tag_t tag;
+      if (!source_tag(payload, s, tag))
+        return 1'b0;
+      return on_p ? pending_p(peer, tag) : pending_r(peer, tag);
+    endfunction
+
+    // Flags of the P operation in this cycle: the match now, where the flag
+    // of the cycle before allows it, and any match in its first cycle. A
+    // peer operation on the P stage can be on the P or R stage a cycle
+    // later, one on the R stage only on the R stage.
+    function bit p_on_r_now(int c, int peer, int s);
       if (!p_stage[c].valid || peer == c)
         return 1'b0;
-      return source_match(p_stage[c].payload, s, peer) && (p_new[c] || p_flag[c][peer][s]);
+      return source_match(p_stage[c].payload, s, peer, 1'b0) && (p_new[c] || p_on_r[c][peer][s]);
     endfunction
 
-    // Flags of the operation in R after the next edge: the R operation's
-    // while R holds, else the P operation's.
-    function bit r_flag_next(int c, int peer, int s);
+    function bit p_on_p_now(int c, int peer, int s);
+      if (!p_stage[c].valid || peer == c)
+        return 1'b0;
+      return source_match(p_stage[c].payload, s, peer, 1'b1) && (p_new[c] || p_on_p[c][peer][s]);
+    endfunction
+
+    // Flags of the operation in R after the next edge, as seen now: the R
+    // operation's while R holds, else the P operation's.
+    function bit r_on_r_now(int c, int peer, int s);
       if (!hold[c])
-        return p_flag_next(c, peer, s);
+        return p_on_r_now(c, peer, s);
       if (!r_stage[c].valid || peer == c)
         return 1'b0;
-      return source_match(r_stage[c].payload, s, peer) && r_flag[c][peer][s];
+      return source_match(r_stage[c].payload, s, peer, 1'b0) && r_on_r[c][peer][s];
+    endfunction
+
+    function bit r_on_p_now(int c, int peer, int s);
+      if (!hold[c])
+        return p_on_p_now(c, peer, s);
+      if (!r_stage[c].valid || peer == c)
+        return 1'b0;
+      return source_match(r_stage[c].payload, s, peer, 1'b1) && r_on_p[c][peer][s];
     endfunction
 
     function bit next_hold(int c);
@@ -136,7 +169,7 @@ package exu_timing_model;
       flagged = 1'b0;
       for (int peer = 0; peer < CLUSTERS; peer++)
         for (int s = 0; s < 2; s++)
-          flagged |= r_flag_next(c, peer, s);
+          flagged |= r_on_r_now(c, peer, s) || r_on_p_now(c, peer, s);
       return flagged && hold_count[c] != HOLD_LIMIT;
     endfunction
 
@@ -145,14 +178,18 @@ package exu_timing_model;
     // copy one cycle later; each flag is the reset seen in the cycle that ends.
     function void advance(bit top_reset, bit cluster_reset, stage_row_t accepted);
       bit hold_next [CLUSTERS];
-      bit p_next    [CLUSTERS][CLUSTERS][2];
-      bit r_next    [CLUSTERS][CLUSTERS][2];
+      bit p_r_next  [CLUSTERS][CLUSTERS][2];
+      bit p_p_next  [CLUSTERS][CLUSTERS][2];
+      bit r_r_next  [CLUSTERS][CLUSTERS][2];
+      bit r_p_next  [CLUSTERS][CLUSTERS][2];
       for (int c = 0; c < CLUSTERS; c++) begin
         hold_next[c] = next_hold(c);
         for (int peer = 0; peer < CLUSTERS; peer++)
           for (int s = 0; s < 2; s++) begin
-            p_next[c][peer][s] = p_flag_next(c, peer, s);
-            r_next[c][peer][s] = r_flag_next(c, peer, s);
+            p_r_next[c][peer][s] = p_on_r_now(c, peer, s) || p_on_p_now(c, peer, s);
+            p_p_next[c][peer][s] = p_on_p_now(c, peer, s);
+            r_r_next[c][peer][s] = r_on_r_now(c, peer, s) || r_on_p_now(c, peer, s);
+            r_p_next[c][peer][s] = r_on_p_now(c, peer, s);
           end
       end
       for (int c = 0; c < CLUSTERS; c++) begin
@@ -168,8 +205,10 @@ package exu_timing_model;
         // The P flags stay with an operation that stays in P; a new P
         // operation sets its own in its first cycle.
         p_new[c]      = !hold[c] && accepted[c].valid;
-        p_flag[c]     = p_next[c];
-        r_flag[c]     = r_next[c];
+        p_on_r[c]     = p_r_next[c];
+        p_on_p[c]     = p_p_next[c];
+        r_on_r[c]     = r_r_next[c];
+        r_on_p[c]     = r_p_next[c];
         hold_count[c] = hold_next[c] ? hold_count[c] + 1 : 0;
         hold[c]       = hold_next[c];
       end

@@ -1117,6 +1117,13 @@ module exu_tb;
     // a new producer that matches only after the reader's first P cycle
     hold_late_producer_cases();
 
+    // a younger producer of the reader's tag behind the flagged one in a peer
+    hold_younger_producer_cases();
+
+    // a reader waiting in P behind a held operation, flagged from its first P
+    // cycle on a producer in the peer's R or P stage
+    hold_waiting_reader_cases();
+
     // chains issued as early as the producers allow, same edge included
     for (int n = 0; n < 4; n++) begin
       start = bench.seed_value(n, cycle);
@@ -1965,6 +1972,228 @@ module exu_tb;
   task automatic run_hold_late_producer();
     hold_run_setup();
     hold_late_producer_cases();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- younger producer of a flagged tag in the peer
+  // Clusters a and b alone, tags t, u and s loaded long before. X_B in b
+  // (ADD immediate, t = s + 5) and Y_A in a (XOR, u = t ^ s, t in source
+  // src) at edge n: Y_A reads X_B's t at X_B's own edge (C5 broken, outcome
+  // row C5/C6). Z_B in b (ADD immediate, t = u + 9) at n+2, a new producer
+  // of t that reads Y_A's result: C9 kept, C5 and C10 kept by the issue
+  // record. In Y_A's first P cycle n X_B shows t on b's P stage, both flags
+  // are open and a holds in n+1; in n+1 X_B is on b's R stage (R flag, hold
+  // in n+2, P flag clear); in n+2 X_B is in E and t shows only on b's P
+  // stage, from Z_B, which the cleared P flag does not take. Y_A is held in
+  // n+1 and n+2, leaves R in n+3 with X_B on its W bus and shows its result
+  // in n+6 with X_B's t. Z_B sees Y_A on a's R stage in n+2 and n+3, is held
+  // in n+3 and n+4, leaves R in n+5 with Y_A on its W bus and shows u + 9 in
+  // n+8.
+  task automatic hold_younger_producer(int a, int b, int src);
+    tag_t  t;
+    tag_t  u;
+    tag_t  s;
+    word_t s_value;
+    word_t x_value;
+    word_t y_value;
+    word_t z_value;
+    int    x;
+    int    y;
+    int    z;
+    int    base;
+    bit    expected_hold;
+    string what;
+    int    held_before [CLUSTERS];
+    what = $sformatf("hold_younger_producer clusters %0d and %0d (peer %0d of %0d), src%0d", a, b,
+                     (b - a - 1 + CLUSTERS) % CLUSTERS, a, src + 1);
+    drain();
+    t = bench.take_tag(cycle);
+    u = bench.take_tag(cycle);
+    s = bench.take_tag(cycle);
+    load_old_value(t, 0);
+    load_old_value(u, 1);
+    wait_cycles(1);
+    load_old_value(s, 0);
+    drain();
+    wait_cycles(10);
+    held_before = bench.holds_seen;
+    s_value = bench.program_value[s];
+    x_value = s_value + 64'd5;
+    y_value = x_value ^ s_value;
+    z_value = y_value + 64'd9;
+    if (bench.program_value[t] === x_value || bench.program_value[u] === y_value)
+      bench.fail($sformatf("bench: %s: old and new values of t or u are equal", what));
+    bench.take_given_tag(t, cycle);
+    x = bench.make_op(b, OP_ADD, 1'b1, IMM_BITS'(5), s, '0, t);
+    bench.take_given_tag(u, cycle);
+    y = bench.make_op(a, OP_XOR, 1'b0, bench.random_immediate(), src == 0 ? t : s, src == 0 ? s : t, u);
+    bench.take_given_tag(t, cycle);
+    z = bench.make_op(b, OP_ADD, 1'b1, IMM_BITS'(9), u, '0, t);
+    keep_tag(t);
+    keep_tag(u);
+    keep_tag(s);
+    if (bench.ops[x].result !== x_value || bench.ops[y].result !== y_value || bench.ops[z].result !== z_value)
+      bench.fail($sformatf("bench: %s: program values %016h %016h %016h, expected %016h %016h %016h", what,
+                           bench.ops[x].result, bench.ops[y].result, bench.ops[z].result, x_value, y_value,
+                           z_value));
+    base = cycle + 8;
+    bench.issue_first        = b;
+    bench.ops[x].not_before  = base;
+    bench.ops[y].not_before  = base;
+    bench.ops[z].not_before  = base + 2;
+    wait_done(x);
+    wait_done(y);
+    wait_done(z);
+    drain();
+    bench.issue_first = -1;
+    expect_schedule(x, base, 0, what);
+    expect_schedule(y, base, 2, what);
+    expect_schedule(z, base + 2, 2, what);
+    if (bench.ops[x].result_cycle != base + 4 || bench.ops[y].result_cycle != base + 6 ||
+        bench.ops[z].result_cycle != base + 8)
+      bench.fail($sformatf("%s: results in cycles %0d, %0d and %0d, expected %0d, %0d and %0d", what,
+                           bench.ops[x].result_cycle, bench.ops[y].result_cycle, bench.ops[z].result_cycle,
+                           base + 4, base + 6, base + 8));
+    if (bench.ops[y].wakeup_cycle != base + 3 || bench.ops[z].wakeup_cycle != base + 5)
+      bench.fail($sformatf("%s: Y_A and Z_B leave R in cycles %0d and %0d, expected %0d and %0d", what,
+                           bench.ops[y].wakeup_cycle, bench.ops[z].wakeup_cycle, base + 3, base + 5));
+    if (bench.ops[x].result !== x_value || bench.ops[y].result !== y_value || bench.ops[z].result !== z_value ||
+        bench.ops[y].took_other || bench.ops[z].took_other)
+      bench.fail($sformatf("%s: results %016h %016h %016h, expected %016h %016h %016h", what, bench.ops[x].result,
+                           bench.ops[y].result, bench.ops[z].result, x_value, y_value, z_value));
+    for (int k = base - 1; k <= base + 10; k++)
+      for (int c = 0; c < CLUSTERS; c++) begin
+        expected_hold = c == a ? (k == base + 1 || k == base + 2) :
+                        c == b ? (k == base + 3 || k == base + 4) : 1'b0;
+        if (bench.hold_history[k][c] !== expected_hold)
+          bench.fail($sformatf("%s: cluster %0d issue_hold %b in cycle %0d (n = %0d), expected %b", what, c,
+                               bench.hold_history[k][c], k, base, expected_hold));
+      end
+    for (int c = 0; c < CLUSTERS; c++)
+      if (c != a && c != b && bench.holds_seen[c] != held_before[c])
+        bench.fail($sformatf("%s: cluster %0d held %0d cycles", what, c, bench.holds_seen[c] - held_before[c]));
+    expect_debug(a, t, z_value);
+    expect_debug(b, u, y_value);
+    $display("%s: tags t %0d u %0d s %0d, Y_A held %0d, Z_B held %0d, results at n+%0d and n+%0d", what, t, u, s,
+             bench.ops[y].holds, bench.ops[z].holds, bench.ops[y].result_cycle - base,
+             bench.ops[z].result_cycle - base);
+    release_tag(t);
+    release_tag(u);
+    release_tag(s);
+  endtask
+
+  // Every cluster as the reader, for each source, against a peer at a
+  // different distance each time, so that each of the five slots is the
+  // producer's slot in the reader and the reader's slot in the producer.
+  task automatic hold_younger_producer_cases();
+    for (int a = 0; a < CLUSTERS; a++)
+      for (int src = 0; src < 2; src++)
+        hold_younger_producer(a, (a + 1 + (a + 3 * src) % PEERS) % CLUSTERS, src);
+  endtask
+
+  task automatic run_hold_younger_producer();
+    hold_run_setup();
+    hold_younger_producer_cases();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- flags of a reader waiting in P
+  // Q in cluster c (LUI, dest q) at edge e-2 and W in a (reads q, C6) at
+  // e-1, held once in e, so that Y, accepted in a at e with tag t in source
+  // src, waits in P in e and e+1. X in b, the producer of t, reads q: with
+  // on_p 0 it is accepted at e-1 (C6) and held in e, so t shows on b's R
+  // stage in e and e+1; with on_p 1 it is accepted at e, so t shows on b's P
+  // stage in e and on its R stage in e+1. Y's flags, set from its first P
+  // cycle e, follow X to b's R stage in e+1, so Y is held once, in its first
+  // R cycle e+2, leaves R in e+3 with X on its W bus and shows its result in
+  // e+6 with X's value (C5 broken, outcome row C5/C6). Tags 42 and 21
+  // (0101010 and 0010101) put each of bits 0 to 5 of t at 0 and at 1 in the
+  // compare of the waiting operation's source with the peer's tag.
+  task automatic hold_waiting_reader(int a, int j, int src, bit on_p, tag_t t, tag_t other);
+    int    b;
+    int    c;
+    tag_t  q;
+    int    qo;
+    int    w;
+    int    x;
+    int    y;
+    int    base;
+    bit    expected_hold;
+    string what;
+    b    = (a + 1 + j) % CLUSTERS;
+    c    = (b + 1) % CLUSTERS == a ? (b + 2) % CLUSTERS : (b + 1) % CLUSTERS;
+    what = $sformatf("hold_waiting_reader cluster %0d, peer %0d (cluster %0d), src%0d, tag %0d on b's %s stage", a,
+                     j, b, src + 1, t, on_p ? "P" : "R");
+    drain();
+    q  = bench.take_tag(cycle);
+    qo = bench.make_op(c, OP_LUI, 1'b0, bench.random_immediate(), '0, '0, q);
+    w  = bench.make_op(a, OP_XOR, 1'b1, bench.random_immediate(), q, '0, '0);
+    bench.take_given_tag(t, cycle);
+    x  = bench.make_op(b, OP_ADD, 1'b1, bench.random_immediate(), q, '0, t);
+    y  = bench.make_op(a, OP_XOR, 1'b0, bench.random_immediate(), src == 0 ? t : other, src == 0 ? other : t, '0);
+    keep_tag(q);
+    keep_tag(t);
+    base = cycle + 8;
+    bench.issue_first        = b;
+    bench.ops[qo].not_before = base - 2;
+    bench.ops[w].not_before  = base - 1;
+    bench.ops[x].not_before  = on_p ? base : base - 1;
+    bench.ops[y].not_before  = base;
+    wait_done(qo);
+    wait_done(w);
+    wait_done(x);
+    wait_done(y);
+    drain();
+    bench.issue_first = -1;
+    expect_schedule(qo, base - 2, 0, what);
+    expect_schedule(w, base - 1, 1, what);
+    expect_schedule(x, on_p ? base : base - 1, on_p ? 0 : 1, what);
+    expect_schedule(y, base, 1, what);
+    if (bench.ops[y].stalls != 1 || bench.ops[y].wakeup_cycle != base + 3 || bench.ops[y].result_cycle != base + 6 ||
+        bench.ops[x].result_cycle != base + 4)
+      bench.fail($sformatf("%s: Y waited %0d cycles in P, left R in cycle %0d, result in %0d (X's in %0d), expected 1, %0d, %0d (%0d)",
+                           what, bench.ops[y].stalls, bench.ops[y].wakeup_cycle, bench.ops[y].result_cycle,
+                           bench.ops[x].result_cycle, base + 3, base + 6, base + 4));
+    for (int k = base - 2; k <= base + 6; k++)
+      for (int n = 0; n < CLUSTERS; n++) begin
+        expected_hold = n == a ? (k == base || k == base + 2) : n == b ? (!on_p && k == base) : 1'b0;
+        if (bench.hold_history[k][n] !== expected_hold)
+          bench.fail($sformatf("%s: cluster %0d issue_hold %b in cycle %0d (e = %0d), expected %b", what, n,
+                               bench.hold_history[k][n], k, base, expected_hold));
+      end
+    release_tag(q);
+  endtask
+
+  // Every reader cluster against every peer, for each source, with the
+  // producer on the peer's R or P stage and each bit of the tag at 0 and 1.
+  task automatic hold_waiting_reader_cases();
+    tag_t other;
+    // both tags kept out of the free list for all cases, and the third
+    // source's value taken from elsewhere
+    drain();
+    bench.take_given_tag(7'd42, cycle);
+    bench.take_given_tag(7'd21, cycle);
+    keep_tag(7'd42);
+    keep_tag(7'd21);
+    other = bench.seed_value(0, cycle);
+    bench.tag_reads_left[other] = PINNED;
+    drain();
+    for (int a = 0; a < CLUSTERS; a++)
+      for (int j = 0; j < PEERS; j++)
+        for (int src = 0; src < 2; src++)
+          for (int on_p = 0; on_p < 2; on_p++) begin
+            hold_waiting_reader(a, j, src, 1'(on_p), 7'd42, other);
+            hold_waiting_reader(a, j, src, 1'(on_p), 7'd21, other);
+          end
+    $display("hold_waiting_reader: %0d readers, each held once", CLUSTERS * PEERS * 8);
+    release_tag(other);
+    release_tag(7'd42);
+    release_tag(7'd21);
+  endtask
+
+  task automatic run_hold_waiting_reader();
+    hold_run_setup();
+    hold_waiting_reader_cases();
     final_checks();
   endtask
 
@@ -3294,6 +3523,8 @@ module exu_tb;
       "hold_unused_source": run_hold_unused_source();
       "hold_cross_from_reset": run_hold_cross_from_reset();
       "hold_late_producer": run_hold_late_producer();
+      "hold_younger_producer": run_hold_younger_producer();
+      "hold_waiting_reader": run_hold_waiting_reader();
       default:          bench.fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d operations accepted, %0d results checked, %0d flushed by reset, longest issue to result %0d cycles",

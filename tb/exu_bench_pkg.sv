@@ -618,6 +618,14 @@ package exu_bench_pkg;
         fail("load table full");
         return -1;
       end
+      // The pins carry one load per port and cycle, while the copy model
+      // would write every planned load.
+      foreach (load_plan[i])
+        if (loads[load_plan[i]].port == port && loads[load_plan[i]].cycle == at_cycle) begin
+          fail($sformatf("bench: load port %0d given a second load for cycle %0d (tag %0d after tag %0d)", port,
+                         at_cycle, tag, loads[load_plan[i]].tag));
+          return -1;
+        end
       load_count++;
       loads[id].port   = port;
       loads[id].tag    = tag;

@@ -1615,6 +1615,7 @@ module exu_tb;
     drain();
     load_old_value(t20, 0);
     load_old_value(t21, 1);
+    wait_cycles(1);
     load_old_value(t22, 0);
     drain();
     wait_cycles(10);

@@ -7,7 +7,7 @@ HANDOFF_DIR           ?= build/handoff
 HANDOFF_CORNERS       := SS TT FF
 HANDOFF_THREADS       := 4
 HANDOFF_TOLERANCE_PS  := 50
-HANDOFF_PORT_TOLERANCE_PS := 10
+HANDOFF_PORT_TOLERANCE_PS := 3
 
 HANDOFF_WORK          := $(HANDOFF_DIR)/work
 HANDOFF_LOGS          := $(HANDOFF_DIR)/logs
@@ -78,6 +78,7 @@ HANDOFF_OUTPUTS := \
     $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
         $(HANDOFF_DIR)/spef/$(level)_$(corner).spef $(HANDOFF_DIR)/lib/$(level)_$(corner).lib \
         $(HANDOFF_DIR)/lib/$(level)_$(corner).insertion)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/exu_$(corner)_early.lib) \
     $(HANDOFF_DIR)/lef/exu_cluster.lef $(HANDOFF_DIR)/lef/exu.lef \
     $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
         $(HANDOFF_DIR)/sdc/$(level).$(mode).sdc $(HANDOFF_DIR)/sdc/$(level).$(mode).budgets)) \
@@ -169,14 +170,18 @@ $(HANDOFF_DIR)/lib/exu_cluster_%.insertion: $(HANDOFF_CLUSTER_FINAL).odb $(HANDO
 
 # The top is timed on its own parasitics and the cluster's model of the
 # same corner. Its setup and hold values are taken again with the derates
-# and behind the sign-off driver that the full constraints name.
-$(HANDOFF_DIR)/lib/exu_%.lib $(HANDOFF_DIR)/lib/exu_%.insertion: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_DIR)/spef/exu_%.spef \
-        $(HANDOFF_DIR)/lib/exu_cluster_%.lib $(HANDOFF_WORK)/exu.model.sdc constraints/exu.func.sdc $(HANDOFF_VIEWS_TCL)
+# and behind the sign-off driver that the full constraints name. Beside
+# each model goes an early one, the same but for clock-to-output arcs on the
+# earliest path, which the chip reads with read_liberty -min after the
+# model itself with -max.
+$(HANDOFF_DIR)/lib/exu_%.lib $(HANDOFF_DIR)/lib/exu_%_early.lib $(HANDOFF_DIR)/lib/exu_%.insertion: \
+        $(HANDOFF_TOP_FINAL).odb $(HANDOFF_DIR)/spef/exu_%.spef $(HANDOFF_DIR)/lib/exu_cluster_%.lib \
+        $(HANDOFF_WORK)/exu.model.sdc constraints/exu.func.sdc $(HANDOFF_VIEWS_TCL)
 	$(call handoff_session,lib_exu_$*,HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_ODB=$< \
 	    HANDOFF_LIBERTY="$(call corner_liberty,$*) $(HANDOFF_DIR)/lib/exu_cluster_$*.lib" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/exu_$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/exu.model.sdc \
-	    HANDOFF_PORT_SDC=constraints/exu.func.sdc \
-	    HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$*.insertion HANDOFF_OUT=$(HANDOFF_DIR)/lib/exu_$*.lib)
+	    HANDOFF_PORT_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$*.insertion \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/lib/exu_$*.lib HANDOFF_EARLY=$(HANDOFF_DIR)/lib/exu_$*_early.lib)
 
 # ============================================================================
 # Constraints and cell list
@@ -209,13 +214,14 @@ $(HANDOFF_DIR)/cells/%.txt: $(CELLS_DIR)/%.txt
 # constraints. The cluster's model is timed at SS against the worst port
 # path of the cluster's sign-off run, to within 50 ps, since its input
 # values are taken at the 80 ps slew that the top may deliver.
-# The top's model is timed at SS, TT and FF, and each port's worst setup and
-# hold slack is held against the same port in the top's sign-off run, to
-# within 10 ps either way, below the top's setup margin at sign-off (23.3 ps
-# in release 1.7). The sign-off figures are taken again from the run's own
-# database and extraction by the slacks view, one session a corner, within
-# the verdict, so that a sign-off run without figures fails that verdict
-# alone.
+# The top's model and its early model are timed together at SS, TT and FF,
+# and each port's worst setup and hold slack is held against the same port
+# in the top's sign-off run, to within 3 ps either way. Each corner's check
+# fails unless that tolerance lies below the worst sign-off slack of a port
+# at the corner, for setup and for hold. The sign-off figures are taken
+# again from the run's own database and extraction by the slacks view, one
+# session a corner, within the verdict, so that a sign-off run without
+# figures fails that verdict alone.
 HANDOFF_SIGNOFF_exu_cluster := $(CLUSTER_SIGNOFF)/timing/func/SS/sta.tsv
 HANDOFF_SIGNOFF_exu         := $(TOP_SIGNOFF)/timing/func/SS/sta.tsv
 HANDOFF_BELOW_exu_cluster   := $(HANDOFF_PAYLOAD)
@@ -228,13 +234,13 @@ handoff_slacks = $(call handoff_session,slacks_exu_$(1),HANDOFF_VIEW=slacks HAND
                      HANDOFF_ODB=$(TOP_SIGNOFF)/layout/final.odb HANDOFF_SIGNOFF=$(TOP_SIGNOFF) \
                      HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_OUT=$(HANDOFF_WORK)/exu_$(1).slacks)
 
-# The top's model of one corner against those slacks:
-# $(call handoff_ports,CORNER,MODEL)
+# The top's late and early model of one corner against those slacks, or
+# against another copy of them: $(call handoff_ports,CORNER,MODEL,EARLY_MODEL[,SLACKS])
 handoff_ports = HANDOFF_CHECK=ports HANDOFF_CORNER=$(1) \
-                    HANDOFF_LIBERTY="$(call corner_liberty,$(1)) $(HANDOFF_PAYLOAD) $(2)" \
+                    HANDOFF_LIBERTY="$(call corner_liberty,$(1)) $(HANDOFF_PAYLOAD) $(2)" HANDOFF_EARLY=$(3) \
                     HANDOFF_NETLIST=$(HANDOFF_WORK)/exu_wrapper.v HANDOFF_TOP=exu_wrapper HANDOFF_CHILDREN="exu 1 model" \
                     HANDOFF_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$(1).insertion \
-                    HANDOFF_SLACKS=$(HANDOFF_WORK)/exu_$(1).slacks HANDOFF_TOLERANCE_PS=$(HANDOFF_PORT_TOLERANCE_PS) \
+                    HANDOFF_SLACKS=$(or $(strip $(4)),$(HANDOFF_WORK)/exu_$(1).slacks) HANDOFF_TOLERANCE_PS=$(HANDOFF_PORT_TOLERANCE_PS) \
                     $(HANDOFF_STA)
 
 $(HANDOFF_WORK)/%_wrapper.v: $(HANDOFF_DIR)/netlist/%.v scripts/handoff_files.py
@@ -267,7 +273,8 @@ handoff-check: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(HANDOFF_STA)) || failed=1; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	$(call handoff_verdict,ports_exu_$(corner),( $(call handoff_slacks,$(corner)) && \
-	    $(call handoff_ports,$(corner),$(HANDOFF_DIR)/lib/exu_$(corner).lib) )) || failed=1;) \
+	    $(call handoff_ports,$(corner),$(HANDOFF_DIR)/lib/exu_$(corner).lib,$(HANDOFF_DIR)/lib/exu_$(corner)_early.lib) )) \
+	    || failed=1;) \
 	$(call handoff_verdict,netlist_exu_flat,HANDOFF_CHECK=netlist \
 	    HANDOFF_LIBERTY="$(call corner_liberty,SS) $(HANDOFF_PAYLOAD)" \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/exu_flat.v HANDOFF_TOP=exu \
@@ -320,10 +327,19 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    $(HANDOFF_STA),clock clk has no clock tree path)
 	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS.lib load_size --shift 25 \
 	    $(HANDOFF_CASES)/exu_SS_shifted.lib
-	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_shifted.lib),load_size.[0-9]*. model)
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_shifted.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib),\
+	    load_size.[0-9]*. model)
 	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS.lib load_size --drop \
 	    $(HANDOFF_CASES)/exu_SS_dropped.lib
-	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_dropped.lib),load_size.[0-9]*. has no model path)
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_dropped.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib),\
+	    load_size.[0-9]*. has no model path)
+	$(PYTHON) tests/cases/handoff_model_clock_output.py $(HANDOFF_DIR)/lib/exu_SS_early.lib result_tag --shift 25 \
+	    $(HANDOFF_CASES)/exu_SS_early_raised.lib
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_DIR)/lib/exu_SS.lib,$(HANDOFF_CASES)/exu_SS_early_raised.lib),\
+	    result_tag.[0-9]*. model)
+	$(PYTHON) tests/cases/handoff_slacks_margin.py $(HANDOFF_WORK)/exu_SS.slacks hold --margin 2 $(HANDOFF_CASES)/exu_SS.slacks
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_DIR)/lib/exu_SS.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib,\
+	    $(HANDOFF_CASES)/exu_SS.slacks),is not below the hold margin)
 	$(PYTHON) tests/cases/port_timing_port_dropped.py constraints/exu.func.sdc $(HANDOFF_CASES)/exu.func.sdc
 	$(call handoff_expect,$(MAKE) --no-print-directory port-timing PORT_TIMING_SDC=$(HANDOFF_CASES)/exu.func.sdc,\
 	    load_signed.* has no set_input_delay -max)

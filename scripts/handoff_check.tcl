@@ -53,9 +53,27 @@ set check "$::env(HANDOFF_CHECK) [file tail $::env(HANDOFF_NETLIST)]"
 # The first library read sets the session's units, so the kit's cells (ps,
 # fF) come first. Tap, filler and decap cells are absent from the netlists;
 # any other unresolved cell fails the read.
+# A block's early model (HANDOFF_EARLY) is read with -min right after its
+# late model, the last of HANDOFF_LIBERTY, read with -max. sta links the
+# instance to the late one and takes min delays and hold values from the
+# early one. Read the other way round, the instance links to the early
+# model and its late delays come from the wrong tables.
 suppress_msg 1212
-foreach liberty $::env(HANDOFF_LIBERTY) {
+set libraries $::env(HANDOFF_LIBERTY)
+set early_model [expr {[info exists ::env(HANDOFF_EARLY)] ? $::env(HANDOFF_EARLY) : ""}]
+if {$early_model ne ""} {
+    require_files {HANDOFF_EARLY}
+    set libraries [lrange $libraries 0 end-1]
+}
+foreach liberty $libraries {
     read_liberty $liberty
+}
+if {$early_model ne ""} {
+    set text [captured {read_liberty -max [lindex $::env(HANDOFF_LIBERTY) end]}]
+    append text [captured {read_liberty -min $early_model}]
+    foreach line [split $text "\n"] {
+        if {[regexp {(?i)warning|error} $line]} { fail "late and early model: $line" }
+    }
 }
 set text [captured {read_verilog $::env(HANDOFF_NETLIST)}]
 append text [captured {link_design $::env(HANDOFF_TOP)}]
@@ -216,19 +234,24 @@ foreach line [split $text "\n"] {
 # ============================================================================
 # Model timing against the sign-off run, port by port
 # ============================================================================
-# Each port's worst setup and hold slack on the model against the same port
-# in the sign-off run's timing of this corner (HANDOFF_SLACKS, written by
-# the slacks view). A port timed on one side only fails, as does any
-# difference beyond the tolerance, in either direction.
+# Each port's worst setup and hold slack on the late and early model
+# against the same port in the sign-off run's timing of this corner
+# (HANDOFF_SLACKS, written by the slacks view). A port timed on one side
+# only fails, as does any difference beyond the tolerance, in either
+# direction. The tolerance must also lie below the margin of the corner,
+# the worst sign-off slack of any port, for setup and for hold apart:
+# otherwise a model within the tolerance could still pass a path that
+# fails at sign-off.
 proc figure {value} {
     expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : "-"}
 }
 
 if {$::env(HANDOFF_CHECK) eq "ports"} {
-    require_files {HANDOFF_SLACKS}
+    require_files {HANDOFF_SLACKS HANDOFF_EARLY}
     require {HANDOFF_CORNER}
     set corner    $::env(HANDOFF_CORNER)
     set tolerance $::env(HANDOFF_TOLERANCE_PS)
+    if {![string is double -strict $tolerance] || $tolerance <= 0} { fail "tolerance '$tolerance' is no positive number" }
     set file      $::env(HANDOFF_SLACKS)
     set handle [open $file]
     set lines [split [string trim [read $handle]] "\n"]
@@ -248,6 +271,18 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
         dict set signoff [lindex $line 0] [lrange $line 1 3]
     }
     if {![dict size $signoff]} { fail "no port in $file" }
+
+    # margin by kind
+    set margins {}
+    foreach kind {setup hold} at {1 2} {
+        set worst {}
+        dict for {name figures} $signoff {
+            set value [lindex $figures $at]
+            if {$value ne "-" && ($worst eq "" || $value < [lindex $worst 0])} { set worst [list $value $name] }
+        }
+        if {$worst eq ""} { fail "no $kind slack in $file" }
+        dict set margins $kind $worst
+    }
 
     set sources {}
     foreach clock [all_clocks] {
@@ -306,7 +341,8 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
         dict set summary $kind [list [llength $rows] $by_signoff $by_model $by_size $outside]
     }
 
-    puts "Model [file tail [lindex $::env(HANDOFF_LIBERTY) end]] against sign-off run $run at $corner, ps, tolerance $tolerance ps"
+    puts "Models [file tail [lindex $::env(HANDOFF_LIBERTY) end]] (late) and [file tail $early_model] (early)\
+          against sign-off run $run at $corner, ps, tolerance $tolerance ps"
     puts [format "%-6s %6s %10s %10s %12s  %-24s %8s" kind ports sign-off model difference "at port" outside]
     dict for {kind values} $summary {
         lassign $values count by_signoff by_model by_size outside
@@ -324,23 +360,37 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
         }
         if {[llength $outside]} {
             puts "$kind outside the tolerance, [llength $outside] ports"
-            foreach line [lrange $outside 0 19] {
+            foreach line $outside {
                 puts "  $line"
             }
         }
     }
     puts ""
+    puts [format "Margin at %s, the worst sign-off slack of a port: setup %+.1f ps at %s, hold %+.1f ps at %s; tolerance %s ps" \
+        $corner {*}[dict get $margins setup] {*}[dict get $margins hold] $tolerance]
+    puts ""
     dict for {kind values} $summary {
         lassign $values count by_signoff by_model by_size outside
         lassign [lindex $by_size 0] largest - - difference
+        lassign [dict get $margins $kind] margin thinnest
         set figures [format "worst %+.1f ps against %+.1f ps at sign-off, largest difference %+.1f ps at %s" \
             [lindex $by_model 0 2] [lindex $by_signoff 0 1] $difference $largest]
+        set passed 1
+        if {$tolerance >= $margin} {
+            set passed 0
+            puts [format "FAIL handoff %s %s at %s: tolerance %s ps is not below the %s margin at sign-off, %+.1f ps at %s" \
+                $check $kind $corner $tolerance $kind $margin $thinnest]
+        }
         if {[llength $outside]} {
-            set failed 1
+            set passed 0
             puts "FAIL handoff $check $kind at $corner: [llength $outside] ports outside $tolerance ps of sign-off\
                   or timed on one side only, first [lindex $outside 0]; $figures"
+        }
+        if {$passed} {
+            puts [format "PASS handoff %s %s at %s: %d ports within %s ps of sign-off, below the margin of %+.1f ps, %s" \
+                $check $kind $corner $count $tolerance $margin $figures]
         } else {
-            puts "PASS handoff $check $kind at $corner: $count ports within $tolerance ps of sign-off, $figures"
+            set failed 1
         }
     }
     exit $failed

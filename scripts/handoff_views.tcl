@@ -263,6 +263,7 @@ foreach clock [all_clocks] {
 set corner $::env(HANDOFF_CORNER)
 set design [current_design]
 if {$view eq "model"} {
+    require {HANDOFF_PORT_SDC HANDOFF_EARLY}
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $out
 }
@@ -413,7 +414,7 @@ set related ""
 set check   ""
 set edge    ""
 set changed 0
-set missing {}
+set missing       {}
 foreach line $lines {
     if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
         set check ""
@@ -445,3 +446,156 @@ set handle [open $out w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle
 puts "Took $changed setup and hold values of [dict size $groups] groups from the derated timing, behind $driver."
+
+# ============================================================================
+# Early model
+# ============================================================================
+# write_timing_model gives each clock-to-output and input-to-output arc the
+# output's latest path alone, so a chip that times hold against the model
+# above takes that path less its early derate. The early model
+# (HANDOFF_EARLY), read with read_liberty -min beside this one, moves each
+# of those delay tables to the earliest path: the earliest arrival of this
+# session's derated timing with the chip's early cell derate divided out,
+# against the latest arrival without the derates, both at the unloaded
+# port as write_timing_model takes them. Everything else is copied, the
+# derated hold values included, since sta takes the hold values from the
+# -min library. An input-to-output arc is moved by the difference of its
+# two paths behind the sign-off driver, but both models keep the ideal
+# input edge at which write_timing_model took it.
+if {![regexp {time_unit\s*:\s*"1ps"} [join $kept "\n"]]} { fail "$out is not in ps" }
+if {![regexp {set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*\n} $port_text -> early_derate]} {
+    fail "no early cell derate in $::env(HANDOFF_PORT_SDC)"
+}
+
+# input-to-output arcs of the model
+set through {}
+set pin     ""
+set related ""
+foreach line $kept {
+    if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*combinational\s*;} $line]} {
+        if {![dict exists $ports $related] || [dict exists $clocks $related]} {
+            fail "combinational arc to $pin from $related, which is no data input"
+        }
+        dict set through [list $pin $related] 1
+    }
+}
+
+# Earliest or latest delay to each output, by related pin, arc type and
+# output edge. Clocked paths start at a register, as write_timing_model
+# takes them, and count from the clock edge; the others from the input.
+proc port_delays {side} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach port [get_ports -filter "direction == output" *] {
+        set name   [get_full_name $port]
+        set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+        foreach rf {rise fall} {
+            set paths [$vertex path_iterator $rf $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag  [$path tag]
+                if {[regexp {^\S+ \S+ [v^](min|max) unclocked} $tag]} continue
+                if {![regexp {^\S+ \S+ [v^](min|max) (\S+) ([v^]) } $tag -> - clock mark]} {
+                    $paths finish
+                    fail "unparsed path tag at $name: $tag"
+                }
+                set start [get_full_name [[$path start_path] pin]]
+                if {[dict exists $::ports $start] && ![dict exists $::clocks $start]} continue
+                set edge  [expr {$mark eq "^" ? "rise" : "fall"}]
+                set delay [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+                foreach source [[sta::find_clock $clock] sources] {
+                    set key [list $name [get_full_name $source] ${edge}_edge $rf]
+                    if {![dict exists $found $key] || ($side eq "min") == ($delay < [dict get $found $key])} {
+                        dict set found $key $delay
+                    }
+                }
+            }
+            $paths finish
+        }
+    }
+    foreach key [dict keys $::through] {
+        lassign $key name input
+        foreach from {rise fall} {
+            foreach to {rise fall} {
+                set paths [find_timing_paths -${from}_from [get_ports $input] -${to}_to [get_ports $name] \
+                    -path_delay $side -group_path_count 1]
+                if {![llength $paths]} continue
+                set points [get_property [lindex $paths 0] points]
+                set delay  [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+                set key [list $name $input combinational $to]
+                if {![dict exists $found $key] || ($side eq "min") == ($delay < [dict get $found $key])} {
+                    dict set found $key $delay
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set_load 0 [all_outputs]
+set earliest [port_delays min]
+unset_timing_derate
+set latest [port_delays max]
+
+set early         {}
+set pin           ""
+set related       ""
+set type          ""
+set table         ""
+set moved         0
+set through_moved 0
+set largest       {0 ""}
+set missing       {}
+foreach line $kept {
+    if {[regexp {^library\s*\(\s*"?([^"\)]+)"?\s*\)} $line -> name]} {
+        set line "library (${name}_early) \{"
+    } elseif {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin  ""
+        set type ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set related ""
+        set type    ""
+        set table   ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+        if {$type ni {rising_edge falling_edge combinational setup_rising setup_falling hold_rising hold_falling
+                      min_clock_tree_path max_clock_tree_path}} {
+            fail "$type arc to $pin from $related, which the early model does not take"
+        }
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        if {$type eq ""} { fail "$table of $pin from $related in a timing group without a type" }
+    } elseif {$type in {rising_edge falling_edge combinational} && $table in {cell_rise cell_fall}
+              && [regexp {^\s*values\(} $line]} {
+        set key [list $pin $related [string map {rising rise falling fall} $type] [string range $table 5 end]]
+        if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+            fail "$table of $pin from $related is not a table on one line"
+        }
+        if {![dict exists $earliest $key] || ![dict exists $latest $key]} {
+            lappend missing $key
+        } else {
+            set shift [expr {[dict get $earliest $key] / $early_derate - [dict get $latest $key]}]
+            set values {}
+            foreach value [split $numbers ,] {
+                lappend values [format %.5f [expr {[string trim $value] + $shift}]]
+            }
+            set line "$head[join $values ,]$tail"
+            incr moved
+            if {$type eq "combinational"} { incr through_moved }
+            if {$shift < [lindex $largest 0]} { set largest [list $shift $key] }
+        }
+    }
+    lappend early $line
+}
+if {[llength $missing]} {
+    fail "[llength $missing] output delay tables without an earliest and a latest path, first [lindex $missing 0]"
+}
+if {!$moved} { fail "no clock-to-output table in $out" }
+set handle [open $::env(HANDOFF_EARLY) w]
+puts -nonewline $handle [join $early "\n"]
+close $handle
+puts [format "Early model: %d output delay tables moved to the earliest path, %d of them on %d input-to-output arcs,\
+    the most by %.1f ps (%s)." $moved $through_moved [dict size $through] {*}$largest]

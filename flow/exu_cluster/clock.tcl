@@ -224,9 +224,12 @@ if {![info exists ::held_clock_pins]} {
     }
 
     # Port budgets count from the built tree, so the constraints are read
-    # again before repair.
+    # again before repair. scan_en is released from its case analysis again,
+    # as in the floorplan stage, so that the repairs from here on keep its
+    # hold at the SE pins against its earliest arrival of 0 ps.
     set ::clock_tree_built 1
     read_sdc $::env(BLOCK_SDC)
+    unset_case_analysis [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
 

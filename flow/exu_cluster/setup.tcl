@@ -14,8 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The functional constraints hold scan_en at 0, and repair_design and
 # repair_timing leave a net under case analysis alone, which left the port
 # driving all 3,805 SE pins through one wire. The case analysis is dropped
-# here, so that every later stage, which reads the constraints this stage
-# writes, buffers the net and times it from its 625 ps functional arrival.
+# here and again where the clock tree stage reads the constraints
+# (clock.tcl), so that every stage buffers the net and times it from its
+# functional arrival, 625 ps latest and 0 ps earliest.
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================

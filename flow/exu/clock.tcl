@@ -237,9 +237,16 @@ if {![info exists ::held_cluster_clocks]} {
     # Repair on the built tree
     # ------------------------------------------------------------------------
     # Port budgets count from the built tree, so the constraints are read
-    # again before repair.
+    # again before repair. scan_en is released from its case analysis, so
+    # that the repairs from here on keep its hold at every SE pin and
+    # cluster pin against its earliest arrival of 0 ps, the same in both
+    # modes. Its setup is left out here. Sign-off times it in scan_shift
+    # alone, from 5,000 ps at the port, while in func the budget view asks
+    # for it at the cluster pins by 625 ps, the port's own arrival.
     set ::clock_tree_built 1
     read_sdc $::env(BLOCK_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
     source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -4,6 +4,6 @@
 # ----------------------------------------------------------------------------
 
 # The functional constraints hold scan_en at 0, which would keep
-# repair_design off its net. The case analysis is dropped for this stage
-# only, and the later stages read the constraints again.
+# repair_design off its net. The case analysis is dropped for this stage,
+# and again where the clock tree stage reads the constraints (clock.tcl).
 unset_case_analysis [get_ports scan_en]

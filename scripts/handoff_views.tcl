@@ -266,6 +266,15 @@ if {$view eq "model"} {
     require {HANDOFF_PORT_SDC HANDOFF_EARLY}
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $out
+
+    # The extraction is read again, with the outputs unloaded as the model's
+    # arcs are taken. write_timing_model sets the port loads aside while it
+    # times the block, and the parasitics reduced meanwhile keep no port load,
+    # not even one set again afterwards. The sign-off driver below would then
+    # miss each input's load of the constraints, its slew come out fast, the
+    # setup values up to 8 ps low and the hold values up to 7 ps high at SS.
+    set_load 0 [all_outputs]
+    read_spef $::env(HANDOFF_SPEF)
 }
 
 # The budgets count from the register nearest the mean clock arrival, as in
@@ -534,7 +543,6 @@ proc port_delays {side} {
     return $found
 }
 
-set_load 0 [all_outputs]
 set earliest [port_delays min]
 unset_timing_derate
 set latest [port_delays max]

@@ -216,7 +216,8 @@ $(HANDOFF_DIR)/cells/%.txt: $(CELLS_DIR)/%.txt
 # values are taken at the 80 ps slew that the top may deliver.
 # The top's model and its early model are timed together at SS, TT and FF,
 # and each port's worst setup and hold slack is held against the same port
-# in the top's sign-off run, to within 3 ps either way. Each corner's check
+# in the top's sign-off run, to within 3 ps either way; a port that no path
+# starts or ends at on either side is listed and left out. Each corner's check
 # fails unless that tolerance lies below the worst sign-off slack of a port
 # at the corner, for setup and for hold. The sign-off figures are taken
 # again from the run's own database and extraction by the slacks view, one
@@ -340,6 +341,10 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	$(PYTHON) tests/cases/handoff_slacks_margin.py $(HANDOFF_WORK)/exu_SS.slacks hold --margin 2 $(HANDOFF_CASES)/exu_SS.slacks
 	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_DIR)/lib/exu_SS.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib,\
 	    $(HANDOFF_CASES)/exu_SS.slacks),is not below the hold margin)
+	$(PYTHON) tests/cases/handoff_slacks_unloaded.py $(HANDOFF_WORK)/exu_SS.slacks 's_axi_araddr[1]' \
+	    --setup -1767.4 --hold 459.3 $(HANDOFF_CASES)/exu_SS_unloaded.slacks
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_DIR)/lib/exu_SS.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib,\
+	    $(HANDOFF_CASES)/exu_SS_unloaded.slacks),s_axi_araddr.1. has no model path)
 	$(PYTHON) tests/cases/port_timing_port_dropped.py constraints/exu.func.sdc $(HANDOFF_CASES)/exu.func.sdc
 	$(call handoff_expect,$(MAKE) --no-print-directory port-timing PORT_TIMING_SDC=$(HANDOFF_CASES)/exu.func.sdc,\
 	    load_signed.* has no set_input_delay -max)

@@ -236,14 +236,19 @@ foreach line [split $text "\n"] {
 # ============================================================================
 # Each port's worst setup and hold slack on the late and early model
 # against the same port in the sign-off run's timing of this corner
-# (HANDOFF_SLACKS, written by the slacks view). A port timed on one side
-# only fails, as does any difference beyond the tolerance, in either
-# direction. The tolerance must also lie below the margin of the corner,
-# the worst sign-off slack of any port, for setup and for hold apart:
-# otherwise a model within the tolerance could still pass a path that
-# fails at sign-off.
-proc figure {value} {
-    expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : "-"}
+# (HANDOFF_SLACKS, written by the slacks view). A port timed on neither
+# side is listed and left out. A port timed on one side only fails, as does
+# any difference beyond the tolerance, in either direction. The tolerance
+# must also lie below the margin of the corner, the worst sign-off slack of
+# any port, for setup and for hold apart: otherwise a model within the
+# tolerance could still pass a path that fails at sign-off.
+
+# The worst constrained path from or to the port, as the slacks view takes
+# it; the slack of an unloaded input's pin belongs to no path.
+proc port_slack {port side} {
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $through $port -path_delay $side -group_path_count 1 -sort_by_slack]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}
 }
 
 if {$::env(HANDOFF_CHECK) eq "ports"} {
@@ -296,11 +301,7 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
         if {[get_property $port direction] ne [lindex [dict get $signoff $name] 0]} {
             fail "port $name is an [get_property $port direction] of the model and an [lindex [dict get $signoff $name] 0] at sign-off"
         }
-        if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
-            dict set model $name {- -}
-        } else {
-            dict set model $name [list [figure [get_property $port slack_max]] [figure [get_property $port slack_min]]]
-        }
+        dict set model $name [list [port_slack $port max] [port_slack $port min]]
     }
     dict for {name figures} $signoff {
         if {![dict exists $model $name]} { fail "port $name of the sign-off run is not on the model" }
@@ -312,10 +313,14 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
     foreach kind {setup hold} at {0 1} {
         set rows {}
         set outside {}
+        set untimed {}
         dict for {name figures} $signoff {
             set listed [lindex $figures $at+1]
             set timed  [lindex [dict get $model $name] $at]
-            if {$listed eq "-" && $timed eq "-"} continue
+            if {$listed eq "-" && $timed eq "-"} {
+                lappend untimed $name
+                continue
+            }
             if {$timed eq "-"} {
                 lappend outside [list 1e9 "$name has no model path, sign-off [format %+.1f $listed] ps"]
                 continue
@@ -338,7 +343,7 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
             expr {abs([lindex $a 3]) < abs([lindex $b 3]) ? -1 : abs([lindex $a 3]) > abs([lindex $b 3])}
         }}} $rows]
         set outside [lmap item [lsort -real -decreasing -index 0 $outside] { lindex $item 1 }]
-        dict set summary $kind [list [llength $rows] $by_signoff $by_model $by_size $outside]
+        dict set summary $kind [list [llength $rows] $by_signoff $by_model $by_size $outside $untimed]
     }
 
     puts "Models [file tail [lindex $::env(HANDOFF_LIBERTY) end]] (late) and [file tail $early_model] (early)\
@@ -351,8 +356,12 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
             [lindex $by_signoff 0 1] [lindex $by_model 0 2] $difference $largest [llength $outside]]
     }
     dict for {kind values} $summary {
-        lassign $values count by_signoff by_model by_size outside
+        lassign $values count by_signoff by_model by_size outside untimed
         puts ""
+        puts "$kind untimed at sign-off and on the model, left out, [llength $untimed] ports"
+        foreach name $untimed {
+            puts "  $name"
+        }
         puts "Largest $kind differences"
         foreach row [lrange $by_size 0 9] {
             lassign $row name listed timed difference
@@ -370,11 +379,11 @@ if {$::env(HANDOFF_CHECK) eq "ports"} {
         $corner {*}[dict get $margins setup] {*}[dict get $margins hold] $tolerance]
     puts ""
     dict for {kind values} $summary {
-        lassign $values count by_signoff by_model by_size outside
+        lassign $values count by_signoff by_model by_size outside untimed
         lassign [lindex $by_size 0] largest - - difference
         lassign [dict get $margins $kind] margin thinnest
-        set figures [format "worst %+.1f ps against %+.1f ps at sign-off, largest difference %+.1f ps at %s" \
-            [lindex $by_model 0 2] [lindex $by_signoff 0 1] $difference $largest]
+        set figures [format "worst %+.1f ps against %+.1f ps at sign-off, largest difference %+.1f ps at %s; %d untimed on both sides" \
+            [lindex $by_model 0 2] [lindex $by_signoff 0 1] $difference $largest [llength $untimed]]
         set passed 1
         if {$tolerance >= $margin} {
             set passed 0

@@ -148,7 +148,9 @@ if {$view eq "slacks"} {
     sta::set_path_divider /
     set_cmd_units -time ps
 
-    # every port but the clocks
+    # Every port but the clocks, at the worst constrained path from or to it.
+    # The slack of its pin would not do: an input that drives nothing still
+    # has one, though no path starts there.
     set sources {}
     foreach clock [all_clocks] {
         foreach pin [$clock sources] { lappend sources [get_full_name $pin] }
@@ -159,16 +161,11 @@ if {$view eq "slacks"} {
         set direction [get_property $port direction]
         if {$direction in {power ground} || $name in $sources} continue
         if {$direction ni {input output}} { fail "port $name is $direction" }
+        set through [expr {$direction eq "input" ? "-from" : "-to"}]
         set slacks {}
         foreach side {max min} {
-            set slack [get_property $port slack_$side]
-            lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "-"}]
-        }
-
-        # A port held by case analysis starts no timed path, though the
-        # timer can still give its pin a slack.
-        if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
-            set slacks {- -}
+            set paths [find_timing_paths $through $port -path_delay $side -group_path_count 1 -sort_by_slack]
+            lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
         }
         dict set figures $name [list $direction {*}$slacks]
     }

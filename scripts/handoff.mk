@@ -169,8 +169,11 @@ $(HANDOFF_DIR)/lib/exu_cluster_%.insertion: $(HANDOFF_CLUSTER_FINAL).odb $(HANDO
 	    HANDOFF_INSERTION=$@ HANDOFF_OUT=$@)
 
 # The top is timed on its own parasitics and the cluster's model of the
-# same corner. Its setup and hold values are taken again with the derates
-# and behind the sign-off driver that the full constraints name. Beside
+# same corner, with the slew of the sign-off driver that the full
+# constraints name at its clock ports but without that driver's delay. Its
+# setup and hold values are taken again with the derates and behind that
+# driver, and its clock-to-output tables at the output load of those
+# constraints. Beside
 # each model goes an early one, the same but for clock-to-output arcs on the
 # earliest path, which the chip reads with read_liberty -min after the
 # model itself with -max.
@@ -288,7 +291,9 @@ handoff-check: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 # Each read-back must fail on an input spoilt in the way it guards against,
 # with the finding made for it. The spoilt layouts are copies in the cases
 # folder; the hand-off itself is never touched. The port check's cases read the
-# sign-off slacks that handoff-check wrote into the work folder.
+# sign-off slacks that handoff-check wrote into the work folder. A setup group
+# dropped from the model goes from the early model too, since the check fails
+# on any group of the early model that the model lacks.
 handoff_expect = if $(1) > $(HANDOFF_CASES)/case.log 2>&1; then echo "CASE must fail: $(1)"; exit 1; fi; \
                  grep -q -e '$(2)' $(HANDOFF_CASES)/case.log || \
                  { echo "CASE failed without '$(2)': $(1)"; exit 1; }; \
@@ -332,7 +337,9 @@ handoff-cases: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/exu_cluster.facts $(H
 	    load_size.[0-9]*. model)
 	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS.lib load_size --drop \
 	    $(HANDOFF_CASES)/exu_SS_dropped.lib
-	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_dropped.lib,$(HANDOFF_DIR)/lib/exu_SS_early.lib),\
+	$(PYTHON) tests/cases/handoff_model_setup.py $(HANDOFF_DIR)/lib/exu_SS_early.lib load_size --drop \
+	    $(HANDOFF_CASES)/exu_SS_early_dropped.lib
+	$(call handoff_expect,$(call handoff_ports,SS,$(HANDOFF_CASES)/exu_SS_dropped.lib,$(HANDOFF_CASES)/exu_SS_early_dropped.lib),\
 	    load_size.[0-9]*. has no model path)
 	$(PYTHON) tests/cases/handoff_model_clock_output.py $(HANDOFF_DIR)/lib/exu_SS_early.lib result_tag --shift 25 \
 	    $(HANDOFF_CASES)/exu_SS_early_raised.lib

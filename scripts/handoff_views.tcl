@@ -242,6 +242,8 @@ if {$view eq "slacks"} {
 # constraints come without set_driving_cell, which would otherwise be
 # counted into every arc. The insertion view times the block the same way
 # and writes the clock arrivals alone, for a model written elsewhere.
+# Every figure of the top's model counts from an ideal edge at the clock
+# pin, taken with the slew of the sign-off driver there.
 if {$view ni {model insertion}} { fail "unknown view $view" }
 require {HANDOFF_LIBERTY HANDOFF_SDC HANDOFF_SPEF HANDOFF_INSERTION HANDOFF_CORNER}
 suppress_message STA 1212
@@ -261,16 +263,55 @@ set corner $::env(HANDOFF_CORNER)
 set design [current_design]
 if {$view eq "model"} {
     require {HANDOFF_PORT_SDC HANDOFF_EARLY}
+    set handle [open $::env(HANDOFF_PORT_SDC)]
+    set port_text [read $handle]
+    close $handle
+    if {![regexp {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $port_text -> driver driver_pin]} {
+        fail "no set_driving_cell in $::env(HANDOFF_PORT_SDC)"
+    }
+
+    # The clock ports take the slew of the sign-off driver at their load of
+    # the constraints, and no delay from it, as the chip counts its own.
+    # Without that slew the first clock buffers answer an ideal edge, and
+    # the reference register's clock arrives 22 ps early at SS. sta keeps a
+    # driving cell over any input transition, so the driver is set to
+    # measure the slew and then replaced by no cell. The extraction is read
+    # again after the measurement, which would otherwise leave the port
+    # loads of the constraints in the model's input capacitance.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [$clock sources] { lappend clock_ports [get_ports [get_full_name $source]] }
+    }
+    set_driving_cell -lib_cell $driver -pin $driver_pin $clock_ports
+    set clock_slews {}
+    foreach port $clock_ports {
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                dict set clock_slews [get_full_name $port] $side $edge [get_property $port slew_${side}_$edge]
+            }
+        }
+    }
+    foreach port $clock_ports {
+        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+        dict for {side edges} [dict get $clock_slews [get_full_name $port]] {
+            dict for {edge slew} $edges {
+                if {$slew <= 0} { fail "no $side $edge slew behind $driver at clock port [get_full_name $port]" }
+                set_input_transition -$edge -$side $slew $port
+            }
+        }
+        puts [format "Clock port %s behind %s: slew %.1f ps rising, %.1f ps falling (late)" [get_full_name $port] \
+            $driver [dict get $clock_slews [get_full_name $port] max rise] [dict get $clock_slews [get_full_name $port] max fall]]
+    }
+    read_spef $::env(HANDOFF_SPEF)
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $out
 
-    # The extraction is read again, with the outputs unloaded as the model's
-    # arcs are taken. write_timing_model sets the port loads aside while it
-    # times the block, and the parasitics reduced meanwhile keep no port load,
-    # not even one set again afterwards. The sign-off driver below would then
-    # miss each input's load of the constraints, its slew come out fast, the
-    # setup values up to 8 ps low and the hold values up to 7 ps high at SS.
-    set_load 0 [all_outputs]
+    # The extraction is read again. write_timing_model sets the port loads
+    # aside while it times the block, and the parasitics reduced meanwhile
+    # keep no port load, not even one set again afterwards. The sign-off
+    # driver below would then miss each input's load of the constraints, its
+    # slew come out fast, the setup values up to 8 ps low and the hold values
+    # up to 7 ps high at SS, and each output would miss its own load.
     read_spef $::env(HANDOFF_SPEF)
 }
 
@@ -303,15 +344,11 @@ if {$view ne "model"} exit
 # SS. Each value is taken again from this session's derated timing, as
 # the cluster's views are (flow/exu_cluster/abstract.tcl): the library's
 # setup or hold time, the capture clock's arrival at its register, and the
-# delay from the port. The clock-to-output delays keep the values written,
-# without the derates, since the chip's own cell derates apply to them, as
-# they do at sign-off, and to no setup or hold value.
-require {HANDOFF_PORT_SDC}
+# delay from the port. The clock-to-output delays stay without the derates,
+# since the chip's own cell derates apply to them, as they do at sign-off,
+# and to no setup or hold value.
 set handle [open $::env(HANDOFF_SDC)]
 set sdc_text [read $handle]
-close $handle
-set handle [open $::env(HANDOFF_PORT_SDC)]
-set port_text [read $handle]
 close $handle
 if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> setup_uncertainty] ||
     ![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> hold_uncertainty]} {
@@ -353,9 +390,6 @@ foreach clock [all_clocks] {
 # port. The driver's own delay stays out, as the chip counts its own: the
 # step from the port to its first load is taken from the ideal timing, and
 # the rest of the path from the driven one.
-if {![regexp {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $port_text -> driver driver_pin]} {
-    fail "no set_driving_cell in $::env(HANDOFF_PORT_SDC)"
-}
 set steps  {}
 set values {}
 foreach drive {ideal driven} {
@@ -454,23 +488,32 @@ close $handle
 puts "Took $changed setup and hold values of [dict size $groups] groups from the derated timing, behind $driver."
 
 # ============================================================================
-# Early model
+# Clock-to-output tables at the sign-off load, and the early model
 # ============================================================================
+# write_timing_model takes each clock-to-output delay at the unloaded port
+# and adds the output driver's own response to a load. A long, resistive
+# output net also slows with its far-end load, which that misses, by 29 ps
+# at SS on scan_out[25]. Each clock-to-output table of the model is moved
+# so that it gives, at the model pin's capacitance and the output load of
+# the constraints, the latest arrival of this session without the derates.
 # write_timing_model gives each clock-to-output and input-to-output arc the
 # output's latest path alone, so a chip that times hold against the model
 # above takes that path less its early derate. The early model
 # (HANDOFF_EARLY), read with read_liberty -min beside this one, moves each
 # of those delay tables to the earliest path: the earliest arrival of this
 # session's derated timing with the chip's early cell derate divided out,
-# against the latest arrival without the derates, both at the unloaded
-# port as write_timing_model takes them. Everything else is copied, the
-# derated hold values included, since sta takes the hold values from the
-# -min library. An input-to-output arc is moved by the difference of its
-# two paths behind the sign-off driver, but both models keep the ideal
-# input edge at which write_timing_model took it.
+# against the latest arrival without the derates, both at the output load
+# of the constraints. Everything else is copied, the derated hold values
+# included, since sta takes the hold values from the -min library. An
+# input-to-output arc is moved by the difference of its two paths behind
+# the sign-off driver, but both models keep the ideal input edge at which
+# write_timing_model took it.
 if {![regexp {time_unit\s*:\s*"1ps"} [join $kept "\n"]]} { fail "$out is not in ps" }
 if {![regexp {set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*\n} $port_text -> early_derate]} {
     fail "no early cell derate in $::env(HANDOFF_PORT_SDC)"
+}
+if {![regexp {set_load\s+([0-9.]+)\s+\[all_outputs\]} $port_text -> output_load]} {
+    fail "no output load in $::env(HANDOFF_PORT_SDC)"
 }
 
 # input-to-output arcs of the model
@@ -544,20 +587,28 @@ set earliest [port_delays min]
 unset_timing_derate
 set latest [port_delays max]
 
+set late          {}
 set early         {}
 set pin           ""
+set capacitance   ""
 set related       ""
 set type          ""
 set table         ""
+set axis          {}
 set moved         0
 set through_moved 0
 set largest       {0 ""}
+set pinned        0
+set pinned_most   {0 ""}
 set missing       {}
 foreach line $kept {
+    set early_line $line
     if {[regexp {^library\s*\(\s*"?([^"\)]+)"?\s*\)} $line -> name]} {
-        set line "library (${name}_early) \{"
+        set early_line "library (${name}_early) \{"
     } elseif {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
-        set type ""
+        set type        ""
+        set capacitance ""
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> capacitance]} {
     } elseif {[regexp {^\s*bus\(} $line]} {
         set pin  ""
         set type ""
@@ -573,32 +624,56 @@ foreach line $kept {
         }
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
         if {$type eq ""} { fail "$table of $pin from $related in a timing group without a type" }
+        set axis {}
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> numbers]} {
+        set axis [lmap value [split $numbers ,] { string trim $value }]
     } elseif {$type in {rising_edge falling_edge combinational} && $table in {cell_rise cell_fall}
               && [regexp {^\s*values\(} $line]} {
         set key [list $pin $related [string map {rising rise falling fall} $type] [string range $table 5 end]]
         if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
             fail "$table of $pin from $related is not a table on one line"
         }
+        set numbers [lmap value [split $numbers ,] { string trim $value }]
         if {![dict exists $earliest $key] || ![dict exists $latest $key]} {
             lappend missing $key
         } else {
-            set shift [expr {[dict get $earliest $key] / $early_derate - [dict get $latest $key]}]
-            set values {}
-            foreach value [split $numbers ,] {
-                lappend values [format %.5f [expr {[string trim $value] + $shift}]]
+            # the table at the load, read as sta reads it
+            set pinning 0
+            if {$type ne "combinational"} {
+                if {$capacitance eq "" || [llength $axis] < 2 || [llength $axis] != [llength $numbers]} {
+                    fail "$table of $pin from $related: no capacitance or load axis to read it at"
+                }
+                set load [expr {$capacitance + $output_load}]
+                set at 1
+                while {$at < [llength $axis] - 1 && [lindex $axis $at] < $load} { incr at }
+                lassign [lrange $axis $at-1 $at] low high
+                lassign [lrange $numbers $at-1 $at] below above
+                set pinning [expr {[dict get $latest $key] - $below - ($above - $below) * ($load - $low) / ($high - $low)}]
+                incr pinned
+                if {abs($pinning) > abs([lindex $pinned_most 0])} { set pinned_most [list $pinning $key] }
             }
-            set line "$head[join $values ,]$tail"
+            set shift [expr {[dict get $earliest $key] / $early_derate - [dict get $latest $key]}]
+            set late_values  [lmap value $numbers { format %.5f [expr {$value + $pinning}] }]
+            set early_values [lmap value $numbers { format %.5f [expr {$value + $pinning + $shift}] }]
+            set line       "$head[join $late_values ,]$tail"
+            set early_line "$head[join $early_values ,]$tail"
             incr moved
             if {$type eq "combinational"} { incr through_moved }
             if {$shift < [lindex $largest 0]} { set largest [list $shift $key] }
         }
     }
-    lappend early $line
+    lappend late $line
+    lappend early $early_line
 }
 if {[llength $missing]} {
     fail "[llength $missing] output delay tables without an earliest and a latest path, first [lindex $missing 0]"
 }
 if {!$moved} { fail "no clock-to-output table in $out" }
+set handle [open $out w]
+puts -nonewline $handle [join $late "\n"]
+close $handle
+puts [format "Late model: %d clock-to-output tables moved to the latest path at %s fF, the most by %+.1f ps (%s)." \
+    $pinned $output_load {*}$pinned_most]
 set handle [open $::env(HANDOFF_EARLY) w]
 puts -nonewline $handle [join $early "\n"]
 close $handle

@@ -1408,7 +1408,9 @@ XOR behind the file read missed setup at SS by 102.5 ps in the cluster's
 first sign-off run. The spine registers were then kept in three copies, one
 per cluster row (commit a4ea0f2). The interlock's older-producer flags and
 hold limit followed, because two clusters whose operations each read the old
-value of the other's dest could hold each other for ever. With them the
-cluster's scan netlist holds 5,507.6 um2 of cells and macro, 46.2% of the
-core of the outline fixed at the freeze (78.84 um x 157.68 um), which the
+value of the other's dest could hold each other for ever, and then one flag
+per peer stage, because a flag kept by tag alone let a younger producer of
+the tag hold the reader. With them the cluster's scan netlist holds
+5,521.2 um2 of cells and macro, 46.3% of the core of the outline fixed at
+the freeze (78.84 um x 157.68 um), which the
 cluster keeps. A later RTL change needs such a reason.

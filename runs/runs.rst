@@ -101,6 +101,13 @@ placement 10 (40)            exu_cluster  placement      -4.37      -5.56  -    
 global route 18a (41)        exu_cluster  global route   -16.8      -      +15.0    0     -         -
 placement 11 (42)            exu_cluster  placement      -3.35      -3.54  -        -     -         -
 global route 18 (42)         exu_cluster  global route   -10.4      -      +11.1    0     -         -
+placement 12 (43)            exu_cluster  placement      -0.41      -0.41  -        -     -         -
+global route 19 (43)         exu_cluster  global route   -3.9       -      +6.9     0     -         -
+route 19 (43)                exu_cluster  sign-off       +1.5       0      +8.6     0     0         6,068
+global route 21 (top) (44)   exu          global route   +29.3      0      +47.8    0     -         -
+route 21 (top) (44)          exu          sign-off       +5.8       0      +10.8    0     0         -
+global route 20 (45)         exu_cluster  global route   -4.9       -      +5.6     0     -         -
+route 20 (45)                exu_cluster  sign-off       +1.5       0      +7.0     0     0         6,072
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -223,6 +230,15 @@ global route 18 (42)         exu_cluster  global route   -10.4      -      +11.1
 (42) The third start, with the ``scan_en`` case analysis dropped in the
      flow (commit 78cece4); ``scan_en`` drives one port buffer. In its third
      detailed routing pass when the record was written. Record of run 18.
+(43) Cluster run 19, the two-flag interlock (commit 6ee677f), twelve
+     threads from synthesis; sign-off failed on hold in ``scan_shift`` alone,
+     ``scan_en`` to two SE pins, -7.5 ps at FF. Record of runs 19 and 20.
+(44) The top on run 19's views, seven threads; sign-off failed on hold in
+     ``scan_shift`` (``scan_en`` to spine SE pins, -28.7 ps at FF) and on
+     ``levels``. Record of runs 19 and 20.
+(45) Cluster run 20 from run 19's placement with ``scan_en`` timed from the
+     clock tree on (commit 5a74037), eight threads; SIGNOFF PASS. Record of
+     runs 19 and 20.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -261,3 +277,4 @@ The records of the runs that decided something:
 - `Release 1.6 build from a clean checkout <release_1_6.rst>`_
 - `Release 1.7 build from a clean checkout <release_1_7.rst>`_
 - `Cluster layout with the interlock flags <exu_cluster_run_18.rst>`_
+- `Cluster runs 19 and 20 on the two-flag interlock <exu_cluster_run_19.rst>`_

@@ -88,12 +88,13 @@ step-scan: step-top-flow
 	    SCAN_CLUSTER_NETLIST=$(FINAL_CLUSTER) SCAN_TOP_NETLIST=$(FINAL_TOP)
 
 # The hierarchy checks load both levels flat, about 5 GB a session: two
-# chains of them run side by side.
+# chains of them run side by side, and each goes on past a failing session,
+# so that one run gives every verdict.
 step-flat-timing: step-top-signoff step-cluster-signoff
-	-$(STEP) flat-timing $(STEPS_DIR) $(MAKE) --no-print-directory -j2 flat-timing
+	-$(STEP) flat-timing $(STEPS_DIR) $(MAKE) --no-print-directory -k -j2 flat-timing
 
 step-boundary-budgets: step-flat-timing
-	-$(STEP) boundary-budgets $(STEPS_DIR) $(MAKE) --no-print-directory -j2 boundary-budgets
+	-$(STEP) boundary-budgets $(STEPS_DIR) $(MAKE) --no-print-directory -k -j2 boundary-budgets
 
 step-clock-tree: step-top-signoff step-cluster-signoff
 	-$(STEP) clock-tree $(STEPS_DIR) $(STEP_MAKE) clock-tree

@@ -23,28 +23,28 @@ defined in the specification and the interface document. This datasheet
 gives what the chip needs to place, clock, power and time the block.
 
 Every figure names the run that produced it. The runs are listed below.
+Figures of release 1.7, the previous design, are marked as such where
+this layout has not measured them again.
 
 =================== ==========================================================
 Run                 Content
 =================== ==========================================================
-release 1.7         ``make release NUM_CORES=12`` at commit fe8c142 in a
-                    clean checkout, which made every run below in one run
-                    and repeated release 1.6 exactly
-cluster run 17      layout of ``exu_cluster`` and its sign-off run with
-                    ``--record``, SIGNOFF PASS, made again by releases 1.6
-                    and 1.7 with the same result
-route 20            layout of ``exu`` on the views of cluster run 17, closed
+cluster run 20      layout of ``exu_cluster`` on the two-flag interlock, from
+                    the placement of cluster run 19, and its sign-off run
+                    with ``--record``, SIGNOFF PASS
+route 22            layout of ``exu`` on the views of cluster run 20, closed
                     against the cluster port budgets through the budget
                     view, and its sign-off run with ``--record``, SIGNOFF
                     PASS
-release runs        ``signoff run --release`` on the databases of cluster
-                    run 17 and route 20, SIGNOFF PASS at both levels
 hierarchy checks    ``make reset-check``, ``make scan-check``, ``make
                     flat-timing``, ``make boundary-budgets``, ``make
                     clock-tree`` and ``make idle-power`` on the final
-                    netlists and parasitics of cluster run 17 and route 20
+                    netlists and parasitics of cluster run 20 and route 22
 hand-off            ``make handoff-built`` on the final databases of cluster
-                    run 17 and route 20
+                    run 20 and route 22
+release 1.7         ``make release NUM_CORES=12`` at commit fe8c142, on the
+                    RTL and constraints before the interlock and
+                    ``scan_en`` changes
 =================== ==========================================================
 
 The budget view is a Liberty view of the cluster in which the setup value
@@ -54,9 +54,8 @@ is closed on it at SS, so that the top meets the cluster port budgets. The
 top's sign-off still uses the cluster's slow view.
 
 Both levels are signed off by the sign-off command. The recorded sign-off
-runs of cluster run 17 and route 20 end SIGNOFF PASS, and so do the release
-runs of both levels. Every step of release 1.7 passed, and the boundary
-check passes at SS and FF. Section `Open Items and Estimates`_ lists the open items.
+runs of cluster run 20 and route 22 end SIGNOFF PASS. No release run was
+made on this layout. Section `Open Items and Estimates`_ lists the open items.
 
 
 Clocks
@@ -82,48 +81,43 @@ insertion delay. A neighbour clocked earlier loses the difference at the
 block's outputs, and one clocked later loses it at the block's inputs.
 
 The insertion at each corner is given below as the mean arrival at the
-block's registers of each clock. The budgets count from the register
-nearest that mean at sign-off.
-The sign-off run drives the clock ports from a ``BUFx2_ASAP7_75t_R`` with
-4 fF of load. The hand-off models are written from an ideal edge at the
-clock pin, so their own figures are lower by that driver and the slower
-edge it gives. The models also carry the insertion as the clock tree paths
-of their clock pins, so the chip's timing of its own tree with the models
-gives the figure for its own driver.
+block's registers of each clock, as the hand-off writes it beside each model
+(``exu_<corner>.insertion``). The budgets count from the register nearest
+that mean at sign-off. The figures count from an ideal edge at the clock
+pin with the slew of the sign-off driver (``BUFx2_ASAP7_75t_R`` with 4 fF of
+load) but not its delay, since the chip counts its own driver. The models
+also carry the insertion as the clock tree paths of their clock pins.
 
 ======== ================== ================== ==================================
 Corner   ``clk`` (ps)       ``axi_clk`` (ps)   Run
 ======== ================== ================== ==================================
-SS       493.8              510.9              route 20, BUFx2 at the port
-TT       373.5              369.3              route 20, BUFx2 at the port
-FF       307.5              288.6              route 20, BUFx2 at the port
-SS       440.2              425.1              hand-off, ideal edge
-TT       340.2              319.7              hand-off, ideal edge
-FF       284.9              257.6              hand-off, ideal edge
+SS       457.2              459.5              route 22, hand-off
+TT       349.2              341.5              route 22, hand-off
+FF       289.7              272.8              route 22, hand-off
 ======== ================== ================== ==================================
 
-Through the hierarchy at SS, ``clk`` reaches the block's 24,019 registers
-between 470.8 and 528.9 ps with a mean of 492.8 ps and 58.1 ps of skew
-(``make clock-tree``, hierarchy checks). The groups are listed below. The
-planned limits are 595 ps of insertion and 100 ps of skew. The same figures
-were not measured at TT or FF.
+Through the hierarchy at SS, with the sign-off driver at the port, ``clk``
+reaches the block's 24,301 registers between 447.8 and 534.9 ps with a mean
+of 489.2 ps and 87.1 ps of skew (``make clock-tree``, hierarchy checks). The
+groups are listed below. The planned limits are 595 ps of insertion and
+100 ps of skew. The same figures were not measured at TT or FF.
 
 ============================ ========= ========= ========= ========= =========
 Sinks                        Count     Min (ps)  Max (ps)  Mean (ps) Skew (ps)
 ============================ ========= ========= ========= ========= =========
-top registers                1,855     470.8     528.9     493.8     58.1
-``g_cluster[0]``             3,694     488.4     514.4     499.4     26.0
-``g_cluster[1]``             3,694     480.3     506.4     491.4     26.0
-``g_cluster[2]``             3,694     476.6     502.7     487.6     26.0
-``g_cluster[3]``             3,694     488.4     514.4     499.4     26.0
-``g_cluster[4]``             3,694     480.8     506.8     491.8     26.0
-``g_cluster[5]``             3,694     476.0     502.0     487.0     26.0
-all registers                24,019    470.8     528.9     492.8     58.1
-payload macro clock pins     12        505.6     518.1     511.5     12.5
+top registers                1,855     447.8     534.9     491.5     87.1
+``g_cluster[0]``             3,741     477.0     515.2     488.0     38.2
+``g_cluster[1]``             3,741     483.7     521.8     494.7     38.2
+``g_cluster[2]``             3,741     473.1     511.2     484.1     38.2
+``g_cluster[3]``             3,741     477.0     515.2     488.0     38.2
+``g_cluster[4]``             3,741     484.0     522.2     495.0     38.2
+``g_cluster[5]``             3,741     473.1     511.3     484.1     38.2
+all registers                24,301    447.8     534.9     489.2     87.1
+payload macro pins           12        519.4     530.4     524.3     11.0
 ============================ ========= ========= ========= ========= =========
 
-The earliest top registers are the spine copies of ``g_cluster[4]`` in row 0
-(470.8 ps), and the latest is ``spine_valid[2]`` of row 0 (528.9 ps).
+The earliest top registers are the spine copies of ``g_cluster[2]`` in row 1
+(447.8 ps), and the latest is ``spine_valid[2]`` of row 2 (534.9 ps).
 
 
 Port Timing
@@ -134,8 +128,7 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the ``func`` mode of route 20, from release 1.7's sign-off
-run. The table is produced by
+each group in the mode that times it, from route 22's sign-off run. The table is produced by
 ``make port-timing`` (script ``scripts/port_timing.tcl``) on the sign-off
 run's database and extraction, with the Liberty views that its timing
 sessions read, setup at SS and hold at FF. Where a group has two figures,
@@ -143,28 +136,28 @@ the first is for the worst path from its inputs and the second for the
 worst path to its outputs. Scan chain 26 is timed on ``axi_clk`` and the
 other chains on ``clk``. Every hold budget is 0 ps.
 
-================== ====== =========== ============= ============== ==============
-Interface          Edge   Clock       Budget (ps)   Setup, SS (ps) Hold, FF (ps)
-================== ====== =========== ============= ============== ==============
-Scheduler, issue   north  ``clk``     input 500     +34.4          +20.1
+================== ====== =========== ============== ============== ==============
+Interface          Edge   Clock       Budget (ps)    Setup, SS (ps) Hold, FF (ps)
+================== ====== =========== ============== ============== ==============
+Scheduler, issue   north  ``clk``     input 500      +31.2          +15.5
 and dispatch
-Scheduler, ready,  north  ``clk``     output 560    +136.5         +114.5
+Scheduler, ready,  north  ``clk``     output 560     +126.7         +100.4
 hold and wakeup
-Reorder buffer,    north  ``clk``     output 560    +307.8         +42.7
+Reorder buffer,    north  ``clk``     output 560     +327.0         +46.5
 results
-Load-store unit,   south  ``clk``     input 625     +23.3          +28.2
+Load-store unit,   south  ``clk``     input 625      +33.4          +27.8
 load return
-Core reset and     north, ``clk``,    input 625,    +41.9 / +54.7  +38.1 / +100.0
+Core reset and     north, ``clk``,    input 625,     +46.3 / +60.0  +24.7 / +134.5
 scan               south  ``axi_clk`` output 625
-AXI4-Lite          west   ``axi_clk`` input 1250,   +781.8 /       +4.3 / +59.0
-                                      output 1250   +916.7
-================== ====== =========== ============= ============== ==============
+Scan enable        south  ``clk``     input 5000 in  +3670.9        +31.5
+                                      ``scan_shift``
+AXI4-Lite          west   ``axi_clk`` input 1250,    +822.2 /       +6.1 / +59.0
+                                      output 1250    +971.3
+================== ====== =========== ============== ============== ==============
 
-Route 20 meets setup and hold at SS, TT and FF in both modes. Its worst
-setup path runs from ``load_size[2]`` into the load path register
-``u_load_path/g_port[1].data_q[40]`` (+23.3 ps at SS), and its worst hold
-path from ``s_axi_wstrb[0]`` into the AXI4-Lite request register
-``u_regs/request_full`` (+4.3 ps at FF).
+Route 22 meets setup and hold at SS, TT and FF in both modes, with +31.2 ps
+of setup at SS (``dispatch_payload[93]`` into cluster 2) and +3.4 ps of hold
+at FF.
 
 In ``scan_shift`` both clocks run at 10 ns and every port has a budget of
 5000 ps. No case analysis holds ``scan_en`` in this mode, so it is timed from
@@ -276,6 +269,10 @@ M1, M2   0.018          0.54         cell rails
 
 Bumps and IR drop
 -----------------
+
+The figures of this section are release 1.7's. Route 22's sign-off run
+measured a static VDD drop of 0.97% (6.12 mV) at the top and cluster run
+20's 0.78% (4.90 mV), with the clusters' power of run 20.
 
 The IR run of route 20 feeds the grid at the planned bump sites: pads of
 16 um in columns 25 um apart, alternately ``VDD`` and ``VSS``, in rows 50 um
@@ -399,11 +396,11 @@ Read-back
 ---------
 
 Each view is read back by a tool other than the one that wrote it. In the
-hand-off of release 1.7, KLayout found both layouts and both abstracts
+hand-off of route 22, KLayout found both layouts and both abstracts
 at the size and pin count of their databases (909 and 1,161 pins) and
-confirmed that ``exu.gds`` holds the cluster's 190 cells with the geometry of
-``exu_cluster.gds``. sta linked the three netlists (46,075, 22,275 and
-298,719 leaf cells), found every loaded net annotated in all six parasitic
+confirmed that ``exu.gds`` holds the cluster's 196 cells with the geometry of
+``exu_cluster.gds``. sta linked the three netlists (46,549, 22,034 and
+301,322 leaf cells), found every loaded net annotated in all six parasitic
 files, and read all four constraint files without a warning.
 
 Each model is timed by sta in a wrapper that places the block alone, with
@@ -416,44 +413,66 @@ compared port by port.
 ``write_timing_model`` keeps no derate in a setup or hold value. The top's
 model therefore takes each of these values again from the derated timing of
 its own session, with each input behind the sign-off driver
-``BUFx2_ASAP7_75t_R``, as the cluster's views do. The driver's own delay is
-left out, since the chip counts its own driver. The clock-to-output delays
-stay as written, without the derates, because the chip's cell derates apply
-to them as at sign-off. Each clock-to-output arc holds a single delay, that
-of the output's latest path. The chip's hold timing at an output therefore
-takes that path less the early derate, where sign-off takes the output's
-earliest path, and the model's hold slack at an output can read high.
+``BUFx2_ASAP7_75t_R``, as the cluster's views do. Every figure of the top's
+model counts from an ideal edge at the clock pin that carries the slew of
+the sign-off driver at the clock port (83.0 ps rising on ``clk`` at SS) but
+not its delay, since the chip counts its own driver. The clock-to-output
+delays stay without the derates, because the chip's cell derates apply to
+them as at sign-off, and each table gives the output's latest arrival at
+the output load of the constraints.
 
-The top's model is then checked port by port at SS, TT and FF. For every
-port, the worst setup slack and the worst hold slack on the model are
-compared with the worst slacks of the same port in the top's sign-off run
-at the same corner. The sign-off figures are timed again on that run's
+Each corner's model comes with an early model, ``exu_<corner>_early.lib``,
+which differs from it only in its clock-to-output delays, each taken from
+the output's earliest path. The chip reads the model with ``read_liberty
+-max`` and then the early model with ``read_liberty -min``, in that order,
+because sta links the block to the first library and takes the hold values
+and the min delays from the second.
+
+The two models are checked together, port by port, at SS, TT and FF. For
+every port, the worst setup slack and the worst hold slack of a constrained
+path on the models are compared with the same figures in the top's sign-off
+run at the same corner. The sign-off figures are timed again on that run's
 database, extraction and Liberty list, and they must agree with the run's
 own list of endpoint slacks. The check fails on a difference of more than
-10 ps either way, on a port that has a path on one side only, and on any
-input it cannot read. The tolerance lies below the top's setup margin at
-sign-off, which is 23.3 ps in route 20. It is larger than the hold margin
-at FF, which is 4.3 ps in route 20. For each corner, ``make handoff-check``
-reports the worst setup and hold slack of the model and of sign-off, and
-the largest difference with its port.
+3 ps either way, on a port that has a path on one side only, on any input
+it cannot read, and unless 3 ps lies below the worst sign-off slack of a
+port at each corner, for setup and for hold alike. Ports without a path on
+either side (unused AXI address, protection and data bits, ``scan_en`` in
+``func`` and the tied response bits) are listed by name. The check lists
+every port outside the tolerance, and the values of a listed port must not
+be used. The results of the hand-off of this layout are given below.
 
-Release 1.7 was handed off before this check. Its check compared the worst
-setup slack on a port path at SS alone, with the values that
-``write_timing_model`` wrote, and allowed 50 ps. Its results are listed
-below.
+On route 22 the check fails at every corner. Every port's setup slack on
+the models is within 3 ps of sign-off or below it, so no setup value is
+optimistic by more than the tolerance. The ports outside it are listed below
+with the model's slack less sign-off's, and their values must not be used.
+The chip should time the block flat on these ports, and on every port for
+hold at SS.
 
-=============== ============ ============ =========== ============
-Model           Model (ps)   Sign-off     Difference  Inputs with
-                             (ps)                     setup arcs
-=============== ============ ============ =========== ============
-exu_cluster, SS -5.3         +1.3         -6.6        721
-exu, SS         +52.4        +23.3        +29.1       567
-=============== ============ ============ =========== ============
+======================================= ======== ======== ================
+Ports outside 3 ps                      Corner   Check    Model - sign-off
+                                                          (ps)
+======================================= ======== ======== ================
+``s_axi_bready``, ``s_axi_wstrb[0]``    SS       setup    -4.5 to -3.9
+``s_axi_bready``, ``s_axi_wstrb[0]``,   TT, FF   setup    -6.3 to -3.0
+``s_axi_awaddr``, ``s_axi_wdata``,
+``s_axi_rready`` (7 and 8 ports)
+``dispatch_*``, ``issue_*``,            SS       hold     +3.2 to +3.7
+``load_tag``, ``load_valid``,
+``load_offset``, ``load_size``,
+``rst_n``, ``scan_in`` (230 ports)
+``s_axi_bready``, ``s_axi_wstrb[0]``,   SS       hold     +3.1 to +6.1
+``s_axi_awaddr``, ``s_axi_wdata``,
+``s_axi_rready`` (8 ports)
+the same AXI4-Lite inputs (7 ports)     TT, FF   hold     +3.0 to +5.2
+======================================= ======== ======== ================
 
-On release 1.1's top the ten worst ports at sign-off were all inputs, and
-that model read 42.0 to 54.3 ps above sign-off on them. The chip should
-time the block flat until a hand-off passes the port check at every
-corner. A change of the budgets without a new sign-off run fails the check.
+The margins of the check were +31.2 ps of setup and +28.6 ps of hold on a
+port at SS, and 32 ports had no path on either side at each corner. The
+remaining differences come from the model's single input capacitance at
+the clock pin, which the sign-off driver sees on its real net (about 2 ps
+of the SS hold offset), and, at the AXI4-Lite inputs, from paths not yet
+traced.
 
 The models are abstract views. The top's model holds the clusters through
 their own models, and no model covers ``scan_shift``.
@@ -462,51 +481,52 @@ their own models, and no model covers ``scan_shift``.
 Open Items and Estimates
 ========================
 
-The items below are open in release 1.7 and in the project's own checks.
-Each is listed with its figure and run.
+The items below are open in the project's own checks. Each is listed with
+its figure and run.
 
 ======================== ================================================ ==================
 Item                     Figure                                           Run
 ======================== ================================================ ==================
 ECO stage                ``make eco`` adds buffers to a copy of a routed  ECO runs on
-                         database but is not part of the flow. On         cluster run 17
-                         cluster run 17 an ECO with 16 hold and 3 setup   and on route 20
-                         buffers routed clean, and its database gave
-                         SIGNOFF PASS with +2.7 ps of setup at SS and
-                         +10.5 ps of hold at FF. On route 20 one with
-                         14 hold and 3 setup buffers gave SIGNOFF PASS
-                         with +23.3 ps and +15.6 ps, and flat hold at
-                         FF of +12.2 ps. Release 1.7 is built on
-                         cluster run 17 and route 20 themselves, not on
-                         the ECO databases. After detailed routing,
-                         timing is repaired only by Vt swaps chosen on
-                         extracted wiring, 89 in the cluster and none
-                         in the top.
+                         database but is not part of the flow. It gave    release 1.7's
+                         SIGNOFF PASS on release 1.7's layouts (cluster   layouts
+                         run 17, +2.7 ps of setup at SS and +10.5 ps of
+                         hold at FF, and route 20, +23.3 ps and +15.6
+                         ps). Cluster run 20 and route 22 did not need
+                         it. After detailed routing, timing is repaired
+                         only by Vt swaps chosen on extracted wiring, 362
+                         in the cluster.
 Merged GDS               the standard cells used by both levels hold      hand-off,
-                         each shape twice in ``exu.gds``, 20,368 shapes   route 20
+                         each shape twice in ``exu.gds``, 21,260 shapes   route 22
                          in all, as the merge added the cluster's copies
                          of those cells to the kit's. The DRC deck passed
-                         on this GDS in route 20.
+                         on this GDS in route 22.
+Cluster port budgets     ``pending_r_valid`` taken at 370.8 ps against    hierarchy checks,
+                         450 ps at SS, met through the hierarchy          route 22
+Hand-off model           the 3 ps port check fails at every corner. The   hand-off,
+                         values that must not be used are listed in       route 22
+                         section `Read-back`_.
 ======================== ================================================ ==================
 
-The partition budgets are no longer an open item. In release 1.7 the
-boundary check passes at SS and FF, and every port group of the clusters
-that is timed in ``func`` is within its budget (``make boundary-budgets``,
-hierarchy checks). Release 1.7's constraints held ``scan_en`` at 0 in the
-top's ``func`` mode and at 1 in ``scan_shift``, so no mode timed it and the
-groups of the scan ports were not counted. The boundary check now counts
-``scan_en`` in ``scan_shift``, as section `Scan`_ states. Flat timing of the
-linked hierarchy passes in both modes at SS and FF (``make flat-timing``,
-hierarchy checks). Its worst slacks are listed below. The ``scan_shift``
-figures of release 1.7 do not cover the paths of ``scan_en``.
+The boundary check (``make boundary-budgets``, hierarchy checks) finds every
+port group of the clusters within its budget at FF in ``func``, and
+``scan_en`` within its budget in ``scan_shift``: its latest arrival at a
+cluster pin is 5,736.6 ps at SS against 7,500 ps, and its earliest 203.9 ps
+at FF against 0 ps. At SS in ``func`` one group misses: the top takes the
+clusters' ``pending_r_valid`` outputs at 370.8 ps against their 450 ps
+budget, because the pending outputs' budget and the peers' 700 ps input
+budget leave the top 250 ps of wire where it takes more. The clusters drive
+those outputs at 259.0 ps, and the paths meet setup through the hierarchy.
+Flat timing of the linked hierarchy passes in both modes at SS and FF (``make
+flat-timing``, hierarchy checks). Its worst slacks are listed below.
 
 ========== ====== ================ ===============
 Mode       Corner Setup (ps)       Hold (ps)
 ========== ====== ================ ===============
-func       SS     +21.7            +17.9
-func       FF     +199.7           +4.3
-scan_shift SS     +4,293.2         +35.2
-scan_shift FF     +4,533.1         +8.2
+func       SS     +42.7            +16.9
+func       FF     +217.9           +3.4
+scan_shift SS     +3,685.4         +16.9
+scan_shift FF     +4,095.2         +3.4
 ========== ====== ================ ===============
 
 The following views and figures rest on estimates.
@@ -520,5 +540,5 @@ The following views and figures rest on estimates.
   extraction model and are not corner extractions.
 - The models and abstracts are the abstract views described in section
   `Read-back`_, with the comparison against sign-off stated there.
-- The clusters' power in the top's IR run is that of cluster run 17, not of
+- The clusters' power in the top's IR run is that of cluster run 20, not of
   each placement's own activity.

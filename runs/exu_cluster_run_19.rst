@@ -96,3 +96,64 @@ Setup, scan_shift, SS (ps)       +1,856.8       +1,924.7
 Placed cells                     46,541         46,548
 Sign-off                         FAIL (slack)   PASS
 ================================ ============== ==============
+
+Top route 22
+============
+
+Route 22 built the top on run 20's views with commit 4ea4b47, on seven
+threads, in 3,499 s. That commit releases ``scan_en`` from its case analysis
+in the top's clock tree stage too and leaves its setup to ``scan_shift``,
+since route 21, the top on run 19's views, had failed hold in
+``scan_shift`` from ``scan_en`` to spine SE pins by 28.7 ps at FF.
+
+================================ ============== ==============
+Figure                           Route 21       Route 22
+================================ ============== ==============
+Placed WNS (ps)                  +8.9           +9.8
+Global route WNS / hold (ps)     +29.3 / +47.8  +24.8 / +26.9
+Router violations by pass        3,512, 468,    3,841, 447,
+                                 287, 3, 1, 1,  259, 0
+                                 0
+Setup, func, SS (ps)             +5.8           +31.2
+Hold, func, FF (ps)              +10.8          +3.4
+Hold, scan_shift, FF (ps)        -28.7          +3.4
+Sign-off                         FAIL (slack,   PASS
+                                 levels)
+================================ ============== ==============
+
+Route 22's first GDS merged the cluster's first, broken GDS, which the top's
+flow had copied beside the views, and its sign-off run stopped on LVS
+(``exu_cluster is not drawn as in its library``). The copy was replaced by
+the merged cluster GDS and the top's GDS merged again from the same DEF, and
+the sign-off run on those databases gave::
+
+    SIGNOFF PASS exu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Checks on run 20 and route 22
+=============================
+
+The project's checks ran on the two sign-off runs' netlists, extraction and
+databases.
+
+=================== ======= ==================================================
+Step                Verdict Figure
+=================== ======= ==================================================
+cells, both levels  PASS    SLVT 4.6% in the cluster, 17.9% at the top
+floorplan           PASS    outline 78.84 x 157.68 um, 50.9% routed, chains of
+                            936/935/935/935
+reset, scan         PASS    both levels
+flat timing         PASS    func +42.7 ps setup at SS, +3.4 ps hold at FF;
+                            scan_shift +3,685.4 ps and +3.4 ps
+clock tree          PASS    447.8 to 534.9 ps, skew 87.1 ps, 24,301 registers
+boundary budgets    FAIL    func SS: pending_r_valid taken at 370.8 ps against
+                            450; func FF and scan_shift SS and FF pass
+hand-off            FAIL    every read-back passes; the port check fails at
+                            every corner (hold up to 6.1 ps high at SS)
+idle power          -       not finished when the record was written
+=================== ======= ==================================================
+
+The boundary step stopped after the failing ``func`` SS session, so its
+``scan_shift`` sessions were run again by hand on the same files (commit
+c8d06ff makes the step go on past a failing session). ``scan_en`` reaches
+the cluster pins at 5,736.6 ps at SS against its 7,500 ps budget and no
+earlier than 203.9 ps at FF against 0 ps.

@@ -72,7 +72,7 @@ set_output_delay {*}$outside -max 970 [get_ports {wakeup_tag}]
 set_output_delay {*}$outside -max 1000 [get_ports {result_valid result_tag result_data result_parity}]
 
 # interlock: own pending tags out, the peers' in
-set_output_delay {*}$outside -max 800 [get_ports {pending_r_valid pending_r_tag pending_p_valid pending_p_tag}]
+set_output_delay {*}$outside -max 920 [get_ports {pending_r_valid pending_r_tag pending_p_valid pending_p_tag}]
 set_input_delay  {*}$outside -max 700 [get_ports {peer_pending_r_valid peer_pending_r_tag peer_pending_p_valid peer_pending_p_tag}]
 
 # peers' result tags for the bypass select, and their spine registers

@@ -13,13 +13,14 @@
 # so that one run gives every verdict. The run fails unless every step
 # passes. The cluster's sign-off runs beside the top's flow, and the
 # hierarchy checks read both sign-off runs' extraction and final netlists.
-# The cluster's flow takes NUM_CORES threads and the top's TOP_CORES, the
-# counts that the recorded runs used, since the router's result depends on
-# the thread count.
+# The cluster's flow takes CLUSTER_CORES threads and the top's TOP_CORES,
+# the counts that the recorded runs used, since the router's result depends
+# on the thread count.
 STEPS_DIR      ?= build/steps
 SIGNOFF_ARGS   ?= --record
 SIGNOFF_CORES  ?= 7
 SIGNOFF_JOBS   ?= 3
+CLUSTER_CORES  ?= 12
 TOP_CORES      ?= 7
 STEP           := scripts/step.sh
 STEP_MAKE      := $(MAKE) --no-print-directory -j1
@@ -54,7 +55,7 @@ signoff-summary:
 # Flows and sign-off runs
 # ============================================================================
 step-cluster-flow:
-	$(STEP) cluster-flow $(STEPS_DIR) $(STEP_MAKE) BLOCK=exu_cluster final views
+	$(STEP) cluster-flow $(STEPS_DIR) $(STEP_MAKE) BLOCK=exu_cluster NUM_CORES=$(CLUSTER_CORES) final views
 
 step-cluster-signoff: step-cluster-flow
 	-$(STEP) cluster-signoff $(STEPS_DIR) signoff run signoff/exu_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

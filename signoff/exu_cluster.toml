@@ -106,22 +106,22 @@ output_ns = [0.0, 1.000]
 [[timing.port]]
 name      = "pending_r_valid"
 modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.920]
 
 [[timing.port]]
 name      = "pending_r_tag*"
 modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.920]
 
 [[timing.port]]
 name      = "pending_p_valid"
 modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.920]
 
 [[timing.port]]
 name      = "pending_p_tag*"
 modes     = ["func", "scan_shift"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.920]
 
 [[timing.port]]
 name     = "peer_pending_r_valid"

@@ -87,7 +87,7 @@ HANDOFF_OUTPUTS := \
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 
 HANDOFF_SOURCES := scripts/cell_list.py scripts/handoff.mk $(HANDOFF_VIEWS_TCL) $(HANDOFF_CHECK_TCL) \
-                   scripts/handoff_files.py scripts/handoff_layout.py
+                   scripts/handoff_drive.tcl scripts/handoff_files.py scripts/handoff_layout.py
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_OUTPUTS) $(HANDOFF_SOURCES)
 	$(HANDOFF_FILES) manifest $(HANDOFF_DIR) --out $@ $(addprefix --source ,$(HANDOFF_SOURCES))
@@ -172,19 +172,36 @@ $(HANDOFF_DIR)/lib/exu_cluster_%.insertion: $(HANDOFF_CLUSTER_FINAL).odb $(HANDO
 # same corner, with the slew of the sign-off driver that the full
 # constraints name at its clock ports but without that driver's delay. Its
 # setup and hold values are taken again with the derates and behind that
-# driver, and its clock-to-output tables at the output load of those
-# constraints. Beside
-# each model goes an early one, the same but for clock-to-output arcs on the
-# earliest path, which the chip reads with read_liberty -min after the
-# model itself with -max.
+# driver, its inputs get the capacitance range of their nets, and its
+# clock-to-output tables are taken at the output load of those
+# constraints. Beside each model goes an early one, the same but for
+# clock-to-output arcs on the earliest path, which the chip reads with
+# read_liberty -min after the model itself with -max. The drive step then
+# times the model's wrapper behind the sign-off driver and moves every
+# value by the difference between that driver's delay into the model pin
+# and its step on the extracted net (scripts/handoff_drive.tcl).
+HANDOFF_MODEL_OUTPUTS = $(HANDOFF_DIR)/lib/exu_$(1).lib $(HANDOFF_DIR)/lib/exu_$(1)_early.lib \
+                        $(HANDOFF_DIR)/lib/exu_$(1).insertion $(HANDOFF_WORK)/exu_$(1).steps
+
 $(HANDOFF_DIR)/lib/exu_%.lib $(HANDOFF_DIR)/lib/exu_%_early.lib $(HANDOFF_DIR)/lib/exu_%.insertion: \
         $(HANDOFF_TOP_FINAL).odb $(HANDOFF_DIR)/spef/exu_%.spef $(HANDOFF_DIR)/lib/exu_cluster_%.lib \
-        $(HANDOFF_WORK)/exu.model.sdc constraints/exu.func.sdc $(HANDOFF_VIEWS_TCL)
-	$(call handoff_session,lib_exu_$*,HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_ODB=$< \
+        $(HANDOFF_WORK)/exu.model.sdc constraints/exu.func.sdc $(HANDOFF_VIEWS_TCL) \
+        $(HANDOFF_WORK)/exu_wrapper.v $(HANDOFF_CHECK_TCL) scripts/handoff_drive.tcl
+	rm -f $(call HANDOFF_MODEL_OUTPUTS,$*)
+	( $(call handoff_session,lib_exu_$*,HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_ODB=$< \
 	    HANDOFF_LIBERTY="$(call corner_liberty,$*) $(HANDOFF_DIR)/lib/exu_cluster_$*.lib" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/exu_$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/exu.model.sdc \
 	    HANDOFF_PORT_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$*.insertion \
-	    HANDOFF_OUT=$(HANDOFF_DIR)/lib/exu_$*.lib HANDOFF_EARLY=$(HANDOFF_DIR)/lib/exu_$*_early.lib)
+	    HANDOFF_OUT=$(HANDOFF_DIR)/lib/exu_$*.lib HANDOFF_EARLY=$(HANDOFF_DIR)/lib/exu_$*_early.lib \
+	    HANDOFF_STEPS=$(HANDOFF_WORK)/exu_$*.steps) ) || { rm -f $(call HANDOFF_MODEL_OUTPUTS,$*); exit 1; }
+	HANDOFF_CHECK=drive HANDOFF_CORNER=$* \
+	    HANDOFF_LIBERTY="$(call corner_liberty,$*) $(HANDOFF_PAYLOAD) $(HANDOFF_DIR)/lib/exu_$*.lib" \
+	    HANDOFF_EARLY=$(HANDOFF_DIR)/lib/exu_$*_early.lib HANDOFF_NETLIST=$(HANDOFF_WORK)/exu_wrapper.v \
+	    HANDOFF_TOP=exu_wrapper HANDOFF_CHILDREN="exu 1 model" HANDOFF_SDC=constraints/exu.func.sdc \
+	    HANDOFF_PORT_SDC=constraints/exu.func.sdc HANDOFF_INSERTION=$(HANDOFF_DIR)/lib/exu_$*.insertion \
+	    HANDOFF_STEPS=$(HANDOFF_WORK)/exu_$*.steps $(HANDOFF_STA) > $(HANDOFF_LOGS)/drive_exu_$*.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/drive_exu_$*.log; rm -f $(call HANDOFF_MODEL_OUTPUTS,$*); exit 1; }
+	grep '^Drive step' $(HANDOFF_LOGS)/drive_exu_$*.log
 
 # ============================================================================
 # Constraints and cell list

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Run by sta from scripts/handoff.mk. HANDOFF_CHECK is netlist, spef, sdc,
-# timing or ports; HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
+# timing, ports or drive (not a check: scripts/handoff_drive.tcl);
+# HANDOFF_LIBERTY lists the libraries, HANDOFF_NETLIST and
 # HANDOFF_TOP give the design. The parasitic check shares flat timing's
 # test for loaded pins without parasitics; the procedures below replace its
 # messages.
@@ -167,9 +168,10 @@ if {$::env(HANDOFF_CHECK) eq "sdc"} {
 # sta takes that register's late arrival for a setup budget and its early
 # arrival for a hold budget, on inputs and outputs alike, so every input
 # delay is moved later and every output delay earlier by the same arrival.
-if {$::env(HANDOFF_CHECK) ni {timing ports}} { fail "unknown check $::env(HANDOFF_CHECK)" }
+if {$::env(HANDOFF_CHECK) ni {timing ports drive}} { fail "unknown check $::env(HANDOFF_CHECK)" }
 require_files {HANDOFF_INSERTION}
-require {HANDOFF_TOLERANCE_PS HANDOFF_CHILDREN}
+require {HANDOFF_CHILDREN}
+if {$::env(HANDOFF_CHECK) ne "drive"} { require {HANDOFF_TOLERANCE_PS} }
 set check "$::env(HANDOFF_CHECK) [file tail [lindex $::env(HANDOFF_LIBERTY) end]]"
 
 set insertion {}
@@ -229,6 +231,12 @@ set ::clock_tree_built 1
 set text [captured {read_sdc $::env(HANDOFF_SDC)}]
 foreach line [split $text "\n"] {
     if {[regexp {(?i)warning|error} $line]} { fail $line }
+}
+
+# The drive step of the top's model (scripts/handoff.mk) times the same
+# wrapper, and moves the model's values instead of judging them.
+if {$::env(HANDOFF_CHECK) eq "drive"} {
+    source [file join [file dirname [info script]] handoff_drive.tcl]
 }
 
 # ============================================================================

@@ -243,7 +243,8 @@ if {$view eq "slacks"} {
 # counted into every arc. The insertion view times the block the same way
 # and writes the clock arrivals alone, for a model written elsewhere.
 # Every figure of the top's model counts from an ideal edge at the clock
-# pin, taken with the slew of the sign-off driver there.
+# pin, taken with the slew of the sign-off driver there, until the drive
+# step (scripts/handoff_drive.tcl) moves it to that driver's own delays.
 if {$view ni {model insertion}} { fail "unknown view $view" }
 require {HANDOFF_LIBERTY HANDOFF_SDC HANDOFF_SPEF HANDOFF_INSERTION HANDOFF_CORNER}
 suppress_message STA 1212
@@ -261,8 +262,37 @@ foreach clock [all_clocks] {
 
 set corner $::env(HANDOFF_CORNER)
 set design [current_design]
+
+# The net of a top-level port, which carries the port's name
+proc port_net {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] != 1} { fail "no net named as port [get_full_name $port]" }
+    return $net
+}
+
+# Clock arrival at every load of each clock port's net, by side and edge
+proc clock_load_arrivals {ports} {
+    set arrivals {}
+    foreach port $ports {
+        set loads [get_pins -of_objects [port_net $port]]
+        if {![llength $loads]} { fail "clock port [get_full_name $port] drives no pin" }
+        foreach pin $loads {
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                        fail "no $side $edge clock arrival at [get_full_name $pin]"
+                    }
+                    dict set arrivals [list [get_full_name $port] [get_full_name $pin] $side $edge] $arrival
+                }
+            }
+        }
+    }
+    return $arrivals
+}
+
 if {$view eq "model"} {
-    require {HANDOFF_PORT_SDC HANDOFF_EARLY}
+    require {HANDOFF_PORT_SDC HANDOFF_EARLY HANDOFF_STEPS}
     set handle [open $::env(HANDOFF_PORT_SDC)]
     set port_text [read $handle]
     close $handle
@@ -275,9 +305,10 @@ if {$view eq "model"} {
     # Without that slew the first clock buffers answer an ideal edge, and
     # the reference register's clock arrives 22 ps early at SS. sta keeps a
     # driving cell over any input transition, so the driver is set to
-    # measure the slew and then replaced by no cell. The extraction is read
-    # again after the measurement, which would otherwise leave the port
-    # loads of the constraints in the model's input capacitance.
+    # measure the slew and the clock arrival at each load of the clock net,
+    # and then replaced by no cell. The extraction is read again after the
+    # measurement, which would otherwise leave the port loads of the
+    # constraints in the model's input capacitance.
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [$clock sources] { lappend clock_ports [get_ports [get_full_name $source]] }
@@ -291,6 +322,7 @@ if {$view eq "model"} {
             }
         }
     }
+    set clock_driven [clock_load_arrivals $clock_ports]
     foreach port $clock_ports {
         sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
         dict for {side edges} [dict get $clock_slews [get_full_name $port]] {
@@ -301,6 +333,18 @@ if {$view eq "model"} {
         }
         puts [format "Clock port %s behind %s: slew %.1f ps rising, %.1f ps falling (late)" [get_full_name $port] \
             $driver [dict get $clock_slews [get_full_name $port] max rise] [dict get $clock_slews [get_full_name $port] max fall]]
+    }
+
+    # The driver's own delay on each clock net, at its loads: the latest of
+    # them on the late side and the earliest on the early side.
+    set clock_steps {}
+    dict for {key arrival} [clock_load_arrivals $clock_ports] {
+        lassign $key port - side edge
+        set step [expr {[dict get $clock_driven $key] - $arrival}]
+        set at [list $port $side $edge]
+        if {![dict exists $clock_steps $at] || ($side eq "max") == ($step > [dict get $clock_steps $at])} {
+            dict set clock_steps $at $step
+        }
     }
     read_spef $::env(HANDOFF_SPEF)
     set_clock_latency -source 0 [all_clocks]
@@ -390,8 +434,9 @@ foreach clock [all_clocks] {
 # port. The driver's own delay stays out, as the chip counts its own: the
 # step from the port to its first load is taken from the ideal timing, and
 # the rest of the path from the driven one.
-set steps  {}
-set values {}
+set steps      {}
+set port_steps {}
+set values     {}
 foreach drive {ideal driven} {
     if {$drive eq "driven"} {
         set_driving_cell -lib_cell $driver -pin $driver_pin [all_inputs -no_clocks]
@@ -424,6 +469,7 @@ foreach drive {ideal driven} {
                 fail "$check of $name ($edge): the driven path leaves the port through $load, the ideal one does not"
             }
             set delay    [expr {[lindex [dict get $steps $at] 1] + $last - $first}]
+            dict set port_steps $at [expr {$first - $start - [lindex [dict get $steps $at] 1]}]
             set required [expr {[$path data_required_time] * 1e12}]
             set latency  [expr {[$path target_clk_delay] * 1e12}]
             set margin   [expr {[$path margin] * 1e12}]
@@ -515,6 +561,25 @@ if {![regexp {set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*\n} $port_t
 if {![regexp {set_load\s+([0-9.]+)\s+\[all_outputs\]} $port_text -> output_load]} {
     fail "no output load in $::env(HANDOFF_PORT_SDC)"
 }
+if {![regexp {set_load\s+([0-9.]+)\s+\[all_inputs\]} $port_text -> input_load]} {
+    fail "no input load in $::env(HANDOFF_PORT_SDC)"
+}
+
+# Input capacitance by side. write_timing_model gives each input the
+# latest capacitance of its net alone, so a chip's early timing would drive
+# the pin slower than sign-off does (1.0 ps on clk and 1.7 ps on a dispatch
+# input at SS). Each input keeps that value and gets the range of its net,
+# pins and wire, less the input load of the constraints.
+set scene [sta::cmd_scene]
+set ranges {}
+dict for {name port} $ports {
+    set net [port_net $port]
+    set range {}
+    foreach side {min max} {
+        lappend range [expr {([$net pin_capacitance $scene $side] + [$net wire_capacitance $scene $side]) * 1e15 - $input_load}]
+    }
+    dict set ranges $name $range
+}
 
 # input-to-output arcs of the model
 set through {}
@@ -601,6 +666,7 @@ set largest       {0 ""}
 set pinned        0
 set pinned_most   {0 ""}
 set missing       {}
+set ranged        0
 foreach line $kept {
     set early_line $line
     if {[regexp {^library\s*\(\s*"?([^"\)]+)"?\s*\)} $line -> name]} {
@@ -608,7 +674,19 @@ foreach line $kept {
     } elseif {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
         set type        ""
         set capacitance ""
-    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> capacitance]} {
+    } elseif {[regexp {^(\s*)capacitance\s*:\s*([0-9.]+)\s*;} $line -> indent capacitance]} {
+        if {[dict exists $ranges $pin]} {
+            lassign [dict get $ranges $pin] low high
+            if {abs($high - $capacitance) > 0.01} {
+                fail [format "capacitance of %s is %.4f fF in the model and %.4f fF on its net" $pin $capacitance $high]
+            }
+            foreach edge {rise fall} {
+                append line [format "\n%s%s_capacitance : %.4f;\n%s%s_capacitance_range (%.4f, %.4f);" \
+                    $indent $edge $capacitance $indent $edge $low $capacitance]
+            }
+            set early_line $line
+            incr ranged
+        }
     } elseif {[regexp {^\s*bus\(} $line]} {
         set pin  ""
         set type ""
@@ -674,8 +752,22 @@ puts -nonewline $handle [join $late "\n"]
 close $handle
 puts [format "Late model: %d clock-to-output tables moved to the latest path at %s fF, the most by %+.1f ps (%s)." \
     $pinned $output_load {*}$pinned_most]
+if {$ranged != [dict size $ranges]} { fail "[dict size $ranges] inputs, $ranged of them with a capacitance range" }
 set handle [open $::env(HANDOFF_EARLY) w]
 puts -nonewline $handle [join $early "\n"]
+close $handle
+
+# The sign-off driver's step at each port, for the drive step that follows
+# (scripts/handoff_drive.tcl): on each clock net, and on each input's path
+# beyond its ideal wire delay.
+set handle [open $::env(HANDOFF_STEPS) w]
+puts $handle "# sign-off driver steps of $design at $corner, ps: clock PORT SIDE EDGE STEP, data PIN CLOCK CHECK EDGE STEP"
+dict for {key step} $clock_steps {
+    puts $handle [format "clock %s %.4f" [join $key] $step]
+}
+dict for {key step} $port_steps {
+    puts $handle [format "data %s %.4f" [join $key] $step]
+}
 close $handle
 puts [format "Early model: %d output delay tables moved to the earliest path, %d of them on %d input-to-output arcs,\
     the most by %.1f ps (%s)." $moved $through_moved [dict size $through] {*}$largest]

@@ -28,9 +28,9 @@ numbering holds for ``spine_*``, ``peer_result_*`` and ``peer_pending_*``.
 
 A tag t is live when 1 <= t <= ENTRIES-1. ENTRIES is planned at 48.
 
-Port budgets are the external input or output delays in ``func`` mode, in ps,
-counted from the mean clock arrival at the registers. Every minimum (hold)
-delay is 0. In ``scan_shift`` every port has 5000 ps.
+Port budgets are the latest external input or output delays in ``func`` mode,
+in ps, counted from the mean clock arrival at the registers. At the top every
+minimum (hold) delay is 0, and in ``scan_shift`` every top port has 5000 ps.
 
 
 Top Ports
@@ -168,8 +168,10 @@ Cluster Ports
 
 The cluster ``exu_cluster`` is a hardened partition placed six times. All its
 signal pins are on the long edge that faces the spine. The budgets below are
-its own constraints in ``func`` mode. They are derived from the top budgets in
-the specification, section Sizes and Margins.
+its own constraints in ``func`` mode. They are set port by port as given in the
+specification, section Cluster port budgets, which also gives the earliest
+input delays. A second term in a budget is a setup allowance, which the
+constraints add to the budget.
 
 Clock, reset and control
 ------------------------
@@ -180,17 +182,17 @@ The clock, reset, scan and register-block ports are listed below.
 Port                     Dir   Width Budget       Description
 ======================== ===== ===== ============ ===============================
 ``clk``                  in    1     \-           core clock
-``rst_n``                in    1     input 400    core reset, already registered
+``rst_n``                in    1     input 700    core reset, already registered
                                                   by the top
 ``scan_en``              in    1     input 7500   drives the SE pin of every
                                      in scan      scan flop and clock gate, held
                                      shift        at 0 in ``func``
 ``scan_in``              in    4     input 625    chain inputs (unused in RTL)
 ``scan_out``             out   4     output 625   chain outputs (tied 0 in RTL)
-``cluster_enable``       in    1     input 400    from the register block
-``debug_valid``          in    1     input 400    one-cycle request for a debug
+``cluster_enable``       in    1     input 520    from the register block
+``debug_valid``          in    1     input 520    one-cycle request for a debug
                                                   read of ``debug_tag``
-``debug_tag``            in    7     input 400    held stable until
+``debug_tag``            in    7     input 520    held stable until
                                                   ``debug_done``
 ``debug_done``           out   1     output 800   one-cycle pulse,
                                                   ``debug_data`` is valid
@@ -198,7 +200,7 @@ Port                     Dir   Width Budget       Description
                                                   copy, zero for a non-live tag
 ``debug_parity_error``   out   1     output 800   the stored word read had bad
                                                   parity, with ``debug_done``
-``parity_inject``        in    1     input 400    one-cycle request: invert the
+``parity_inject``        in    1     input 520    one-cycle request: invert the
                                                   parity of the next result
 ``parity_error_valid``   out   2     output 800   per read port: a parity error
                                                   in E this cycle
@@ -214,18 +216,18 @@ The issue-side ports are at the north end of the pin edge.
 ==================== ===== ===== ============ ==================================
 Port                 Dir   Width Budget       Description
 ==================== ===== ===== ============ ==================================
-``issue_valid``      in    1     input 700    issue request
-``issue_index``      in    5     input 700    payload entry to issue
-``issue_ready``      out   1     output 760   enabled, out of reset, not
+``issue_valid``      in    1     input 860    issue request
+``issue_index``      in    5     input 790    payload entry to issue
+``issue_ready``      out   1     output 850   enabled, out of reset, not
                                               holding, no debug bubble
-``issue_hold``       out   1     output 760   the interlock holds the R
+``issue_hold``       out   1     output 965   the interlock holds the R
                                               operation this cycle
-``dispatch_valid``   in    1     input 700    payload write
-``dispatch_index``   in    5     input 700    payload entry to write
-``dispatch_payload`` in    46    input 700    payload word
-``wakeup_valid``     out   1     output 760   the R operation with a live dest
+``dispatch_valid``   in    1     input 850    payload write
+``dispatch_index``   in    5     input 880    payload entry to write
+``dispatch_payload`` in    46    input 925    payload word
+``wakeup_valid``     out   1     output 920   the R operation with a live dest
                                               enters E at the end of this cycle
-``wakeup_tag``       out   7     output 760   its dest
+``wakeup_tag``       out   7     output 970   its dest
 ==================== ===== ===== ============ ==================================
 
 Own result and interlock
@@ -241,10 +243,10 @@ Port                 Dir   Width Budget       Description
 ``result_data``      out   64    output 1000  W bus data
 ``result_parity``    out   1     output 1000  even parity of ``result_data``,
                                               inverted once after an injection
-``pending_r_valid``  out   1     output 800   R operation valid with live dest
-``pending_r_tag``    out   7     output 800   its dest
-``pending_p_valid``  out   1     output 800   P operation valid with live dest
-``pending_p_tag``    out   7     output 800   its dest
+``pending_r_valid``  out   1     output 920   R operation valid with live dest
+``pending_r_tag``    out   7     output 920   its dest
+``pending_p_valid``  out   1     output 920   P operation valid with live dest
+``pending_p_tag``    out   7     output 920   its dest
 ==================== ===== ===== ============ ==================================
 
 Peer and load inputs
@@ -253,30 +255,30 @@ Peer and load inputs
 The broadcast inputs from the peers and the load path are listed below. Each
 vector has one slot per peer (five) or per load port (two).
 
-========================== ===== ===== ============ ============================
-Port                       Dir   Width Budget       Description
-========================== ===== ===== ============ ============================
-``spine_valid``            in    5     input 250    peers' S buses, from the
+======================== ===== ===== ============== ============================
+Port                     Dir   Width Budget         Description
+======================== ===== ===== ============== ============================
+``spine_valid``          in    5     input 450      peers' S buses, from the
                                                     spine registers
-``spine_tag``              in    35    input 250
-``spine_data``             in    320   input 250
-``spine_parity``           in    5     input 250
-``peer_result_valid``      in    5     input 500    peers' W valid, unregistered
-``peer_result_tag``        in    35    input 500    peers' W tag, unregistered
-``peer_pending_r_valid``   in    5     input 700    peers' ``pending_r_valid``
-``peer_pending_r_tag``     in    35    input 700    peers' ``pending_r_tag``
-``peer_pending_p_valid``   in    5     input 700    peers' ``pending_p_valid``
-``peer_pending_p_tag``     in    35    input 700    peers' ``pending_p_tag``
-``load_valid``             in    2     input 300    load buses, from the top's
+``spine_tag``            in    35    input 450 + 10
+``spine_data``           in    320   input 280
+``spine_parity``         in    5     input 280
+``peer_result_valid``    in    5     input 720      peers' W valid, unregistered
+``peer_result_tag``      in    35    input 720      peers' W tag, unregistered
+``peer_pending_r_valid`` in    5     input 700      peers' ``pending_r_valid``
+``peer_pending_r_tag``   in    35    input 700      peers' ``pending_r_tag``
+``peer_pending_p_valid`` in    5     input 700      peers' ``pending_p_valid``
+``peer_pending_p_tag``   in    35    input 700      peers' ``pending_p_tag``
+``load_valid``           in    2     input 480      load buses, from the top's
                                                     load registers
-``load_tag``               in    14    input 300
-``load_data``              in    128   input 300
-``load_parity``            in    2     input 300
-``load_next_valid``        in    2     input 875    the top's ``load_valid``
+``load_tag``             in    14    input 480
+``load_data``            in    128   input 300
+``load_parity``          in    2     input 480
+``load_next_valid``      in    2     input 955      the top's ``load_valid``
                                                     port, unregistered
-``load_next_tag``          in    14    input 875    the top's ``load_tag`` port,
+``load_next_tag``        in    14    input 955 + 10 the top's ``load_tag`` port,
                                                     unregistered
-========================== ===== ===== ============ ============================
+======================== ===== ===== ============== ============================
 
 
 Registers

@@ -1015,7 +1015,8 @@ delay stays at 20 ps.
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``result_*``                     | output | pin by 250    |                | at most 217.9 / at least 377.6 |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
-| ``pending_*``                    | output | pin by 450    |                | at most 224.5 / at least 451.6 |
+| ``pending_*``                    | output | pin by 330    |                | route 22: at most 259.0 / at   |
+|                                  |        |               |                | least 370.8                    |
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 | ``peer_pending_*``               | input  | 700           | 60             | at most 662.7 / at least       |
 |                                  |        |               |                | 934.7; at least 90.8 / at most |
@@ -1062,16 +1063,19 @@ delay stays at 20 ps.
 +----------------------------------+--------+---------------+----------------+--------------------------------+
 
 An output's budget is the time by which the cluster drives its pin; its
-output delay is 1250 ps less that. A spine copy sits beside its pins, so the
-cluster takes the spine buses ahead of its clock and pads the short
-write-through into its operand registers itself, rather than the top padding
-the net that also feeds the bypass into the ALU. The load data and spine
-data reach the ALU through the bypass in E, the cluster's longest path, so
-the cluster takes no more than about 320 ps on them, and the top's load
-registers are held at about 150 um from the south edge by the load input
-path below. Both levels' ``func`` constraints hold ``scan_en`` at 0, so the
-scan ports carry no function there, and the boundary check does not count
-them in ``func``.
+output delay is 1250 ps less that. On top route 22 on cluster run 20 at SS,
+the clusters drive the pending outputs by 259.0 ps and the top takes them at
+370.8 ps at the earliest (``pending_r_valid``). Their budget of 330 ps lies
+between the two and leaves the top 370 ps of wire to the peers' 700 ps input
+budget. A spine copy sits beside its pins, so the cluster takes the spine
+buses ahead of its clock and pads the short write-through into its operand
+registers itself, rather than the top padding the net that also feeds the
+bypass into the ALU. The load data and spine data reach the ALU through the
+bypass in E, the cluster's longest path, so the cluster takes no more than
+about 320 ps on them, and the top's load registers are held at about 150 um
+from the south edge by the load input path below. Both levels' ``func``
+constraints hold ``scan_en`` at 0, so the scan ports carry no function
+there, and the boundary check does not count them in ``func``.
 
 In ``scan_shift`` the top's ``scan_en`` port has an input delay of 5,000 ps,
 half the shift period, and the top's wiring to the cluster pins may take up
@@ -1096,32 +1100,32 @@ the allowance that the budgets above leave the top. The distances use the
 planned die and the pin placement of section `Floorplan`_. The spine row
 gives the estimate for one row copy.
 
-+----------------------+----------------------------------+-------------+---------+---------+
-| Path                 | Worst instance and distance      | Estimate    | Allowed | Margin  |
-+======================+==================================+=============+=========+=========+
-| north port to issue  | south row, 325 um M7 + 30 um M6  | 190 ps      | 260 ps  | +70 ps  |
-| pins, and back       |                                  |             |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| north port to issue  | middle row, 173 um M7 + 30 um M6 | 120 ps      | 260 ps  | +140 ps |
-| pins, and back       |                                  |             |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| peer ``result`` and  | north-west to south-east, 305 um | 195 ps      | 250 and | +55 ps  |
-| ``pending`` tags     | M7 + 60 um M6                    |             | 400 ps  |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| spine register to    | row copy to its own row's pins,  | 108 ps with | 280 ps  | +172 ps |
-| ``spine_*``          | 30 um M6 and up to 40 um M7      | clock-to-Q  |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| load register to     | 150 um from the south edge to    | 225 ps with | 300 ps  | +75 ps  |
-| load buses           | the far end of a north cluster,  | clock-to-Q  |         |         |
-|                      | 295 um M7 + 30 um M6             |             |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| south port to        | to the middle of a north         | 213 ps (188 | 305 ps  | +92 ps  |
-| ``load_next_*``      | cluster, 375 um M7 + 30 um M6    | ps in SLVT) |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
-| top registers to     | register block by the west       | 195 ps with | 400 ps  | +205 ps |
-| control inputs       | channel to a south cluster, 229  | clock-to-Q  |         |         |
-|                      | um M7 + 30 um M6                 |             |         |         |
-+----------------------+----------------------------------+-------------+---------+---------+
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| Path                 | Worst instance and distance      | Estimate    | Allowed         | Margin          |
++======================+==================================+=============+=================+=================+
+| north port to issue  | south row, 325 um M7 + 30 um M6  | 190 ps      | 290 ps each way | +100 ps         |
+| pins, and back       |                                  |             |                 |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| north port to issue  | middle row, 173 um M7 + 30 um M6 | 120 ps      | 290 ps each way | +170 ps         |
+| pins, and back       |                                  |             |                 |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| peer ``result`` and  | north-west to south-east, 305 um | 195 ps      | 470 ps result,  | +275 ps result, |
+| ``pending`` tags     | M7 + 60 um M6                    |             | 370 ps pending  | +175 ps pending |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| spine register to    | row copy to its own row's pins,  | 108 ps with | 280 ps on data  | +172 ps         |
+| ``spine_*``          | 30 um M6 and up to 40 um M7      | clock-to-Q  | and parity      |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| load register to     | 150 um from the south edge to    | 225 ps with | 300 ps on data  | +75 ps          |
+| load buses           | the far end of a north cluster,  | clock-to-Q  |                 |                 |
+|                      | 295 um M7 + 30 um M6             |             |                 |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| south port to        | to the middle of a north         | 213 ps (188 | 330 ps          | +117 ps         |
+| ``load_next_*``      | cluster, 375 um M7 + 30 um M6    | ps in SLVT) |                 |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
+| top registers to     | register block by the west       | 195 ps with | 520 ps, 700 ps  | +325 ps         |
+| control inputs       | channel to a south cluster, 229  | clock-to-Q  | on ``rst_n``    |                 |
+|                      | um M7 + 30 um M6                 |             |                 |                 |
++----------------------+----------------------------------+-------------+-----------------+-----------------+
 
 The routed top took more than these estimates on every long path: 262 ps from
 the north ports to the south-east cluster, 347 ps from the south ports to a

@@ -29,19 +29,21 @@ this layout has not measured them again.
 =================== ==========================================================
 Run                 Content
 =================== ==========================================================
-cluster run 20      layout of ``exu_cluster`` on the two-flag interlock, from
-                    the placement of cluster run 19, and its sign-off run
-                    with ``--record``, SIGNOFF PASS
-route 22            layout of ``exu`` on the views of cluster run 20, closed
-                    against the cluster port budgets through the budget
-                    view, and its sign-off run with ``--record``, SIGNOFF
-                    PASS
+cluster run 21      layout of ``exu_cluster`` on the two-flag interlock, built
+                    by ``make signoff`` at commit 44fb954 from a clean
+                    checkout, and its sign-off run with ``--record``,
+                    SIGNOFF PASS
+route 23            layout of ``exu`` on the views of cluster run 21 in the
+                    same run, closed against the cluster port budgets
+                    through the budget view, and its sign-off run with
+                    ``--record``, SIGNOFF PASS
 hierarchy checks    ``make reset-check``, ``make scan-check``, ``make
                     flat-timing``, ``make boundary-budgets``, ``make
-                    clock-tree`` and ``make idle-power`` on the final
-                    netlists and parasitics of cluster run 20 and route 22
+                    clock-tree`` and ``make idle-power`` in the same run, on
+                    the final netlists and parasitics of cluster run 21 and
+                    route 23
 hand-off            ``make handoff-built`` on the final databases of cluster
-                    run 20 and route 22
+                    run 21 and route 23, at commit 7d1fc5b
 release 1.7         ``make release NUM_CORES=12`` at commit fe8c142, on the
                     RTL and constraints before the interlock and
                     ``scan_en`` changes
@@ -54,8 +56,10 @@ is closed on it at SS, so that the top meets the cluster port budgets. The
 top's sign-off still uses the cluster's slow view.
 
 Both levels are signed off by the sign-off command. The recorded sign-off
-runs of cluster run 20 and route 22 end SIGNOFF PASS. No release run was
-made on this layout. Section `Open Items and Estimates`_ lists the open items.
+runs of cluster run 21 and route 23 end SIGNOFF PASS, and so do the release
+runs on the same databases. The final DEF of each level equals that of
+cluster run 20 and route 22, the layout of the previous hand-off, byte for
+byte. Section `Open Items and Estimates`_ lists the open items.
 
 
 Clocks
@@ -83,17 +87,18 @@ block's outputs, and one clocked later loses it at the block's inputs.
 The insertion at each corner is given below as the mean arrival at the
 block's registers of each clock, as the hand-off writes it beside each model
 (``exu_<corner>.insertion``). The budgets count from the register nearest
-that mean at sign-off. The figures count from an ideal edge at the clock
-pin with the slew of the sign-off driver (``BUFx2_ASAP7_75t_R`` with 4 fF of
-load) but not its delay, since the chip counts its own driver. The models
-also carry the insertion as the clock tree paths of their clock pins.
+that mean at sign-off. The figures count from the clock at the block's pin
+as a chip times it behind the sign-off driver (``BUFx2_ASAP7_75t_R`` with
+4 fF of load), so they leave out that driver's delay into the pin, which
+the chip counts itself (section `Read-back`_). The models also carry the
+insertion as the clock tree paths of their clock pins.
 
 ======== ================== ================== ==================================
 Corner   ``clk`` (ps)       ``axi_clk`` (ps)   Run
 ======== ================== ================== ==================================
-SS       457.2              459.5              route 22, hand-off
-TT       349.2              341.5              route 22, hand-off
-FF       289.7              272.8              route 22, hand-off
+SS       457.3              456.6              route 23, hand-off
+TT       349.2              338.0              route 23, hand-off
+FF       289.8              268.8              route 23, hand-off
 ======== ================== ================== ==================================
 
 Through the hierarchy at SS, with the sign-off driver at the port, ``clk``
@@ -128,7 +133,8 @@ Budgets by interface
 
 The port budgets are stated port by port in the interface document, section
 Top Ports. They are summarised below by interface, with the worst slack of
-each group in the mode that times it, from route 22's sign-off run. The table is produced by
+each group in the mode that times it, from route 23's sign-off run. The
+table is produced by
 ``make port-timing`` (script ``scripts/port_timing.tcl``) on the sign-off
 run's database and extraction, with the Liberty views that its timing
 sessions read, setup at SS and hold at FF. Where a group has two figures,
@@ -155,7 +161,7 @@ AXI4-Lite          west   ``axi_clk`` input 1250,    +822.2 /       +6.1 / +59.0
                                       output 1250    +971.3
 ================== ====== =========== ============== ============== ==============
 
-Route 22 meets setup and hold at SS, TT and FF in both modes, with +31.2 ps
+Route 23 meets setup and hold at SS, TT and FF in both modes, with +31.2 ps
 of setup at SS (``dispatch_payload[93]`` into cluster 2) and +3.4 ps of hold
 at FF.
 
@@ -270,11 +276,7 @@ M1, M2   0.018          0.54         cell rails
 Bumps and IR drop
 -----------------
 
-The figures of this section are release 1.7's. Route 22's sign-off run
-measured a static VDD drop of 0.97% (6.12 mV) at the top and cluster run
-20's 0.78% (4.90 mV), with the clusters' power of run 20.
-
-The IR run of route 20 feeds the grid at the planned bump sites: pads of
+The IR run of route 23 feeds the grid at the planned bump sites: pads of
 16 um in columns 25 um apart, alternately ``VDD`` and ``VSS``, in rows 50 um
 apart. Each pad lands on the M9 strap of its own net and is fed at three
 points 6 um apart along it. The pad centres are below, in the block's own
@@ -288,26 +290,26 @@ Net      Columns, x (um)              Rows, y (um)
 ======== ============================ ===========================================
 
 The 2.5% static drop allowed at SS is shared between the levels. Both
-measured drops are within their shares, and together they take 1.74%.
+measured drops are within their shares, and together they take 1.75%.
 
 ============= ======== ======================= ================================
 Level         Share    Measured, SS            Run
 ============= ======== ======================= ================================
-exu_cluster   1.0%     0.78% (4.90 mV)         cluster run 17
+exu_cluster   1.0%     0.78% (4.90 mV)         cluster run 21
                        ``VDD``, 0.72% (4.55
                        mV) ``VSS``
-exu           1.5%     0.96% (6.04 mV)         route 20
+exu           1.5%     0.97% (6.12 mV)         route 23
                        ``VDD``, worst in
                        ``g_cluster[2]``, and
-                       0.91% (5.75 mV)
+                       0.92% (5.83 mV)
                        ``VSS``, worst in
                        ``g_cluster[3]``
 ============= ======== ======================= ================================
 
-The drop holds only for bumps on these sites. Route 20 draws 104.8 mW at SS
-on the workload, each of the six clusters taken at the 14.66 mW of cluster
-run 17. Through the hierarchy at SS, the standard cells draw 8.60 mW while
-the block is idle and 69.44 mW on the workload, a ratio of 12.4% against
+The drop holds only for bumps on these sites. Route 23 draws 105.7 mW at SS
+on the workload, each of the six clusters taken at the 14.86 mW of cluster
+run 21. Through the hierarchy at SS, the standard cells draw 8.75 mW while
+the block is idle and 70.31 mW on the workload, a ratio of 12.4% against
 the limit of 15%, and the payload macros 26.60 mW in both
 (``make idle-power``, hierarchy checks).
 
@@ -396,7 +398,7 @@ Read-back
 ---------
 
 Each view is read back by a tool other than the one that wrote it. In the
-hand-off of route 22, KLayout found both layouts and both abstracts
+hand-off of route 23, KLayout found both layouts and both abstracts
 at the size and pin count of their databases (909 and 1,161 pins) and
 confirmed that ``exu.gds`` holds the cluster's 196 cells with the geometry of
 ``exu_cluster.gds``. sta linked the three netlists (46,549, 22,034 and
@@ -413,13 +415,25 @@ compared port by port.
 ``write_timing_model`` keeps no derate in a setup or hold value. The top's
 model therefore takes each of these values again from the derated timing of
 its own session, with each input behind the sign-off driver
-``BUFx2_ASAP7_75t_R``, as the cluster's views do. Every figure of the top's
-model counts from an ideal edge at the clock pin that carries the slew of
-the sign-off driver at the clock port (83.0 ps rising on ``clk`` at SS) but
-not its delay, since the chip counts its own driver. The clock-to-output
-delays stay without the derates, because the chip's cell derates apply to
-them as at sign-off, and each table gives the output's latest arrival at
-the output load of the constraints.
+``BUFx2_ASAP7_75t_R``, as the cluster's views do. Each input carries the
+capacitance range of its net, pins and wire, from the earliest to the
+latest value, so that a chip's early timing drives the pin as sign-off
+does. The clock-to-output delays stay without the derates, because the
+chip's cell derates apply to them as at sign-off, and each table gives the
+output's latest arrival at the output load of the constraints.
+
+Every figure of the model is referred to the clock pin as a chip times it,
+behind its own driver into the model's pin capacitance. The model session
+takes each value from an ideal edge at the pin, and a drive step then times
+the model in a wrapper behind the sign-off driver and moves every setup and
+hold value, clock tree path, clock-to-output table and clock arrival by the
+difference between that driver's delay into the lumped pin and its delay on
+the extracted net. On the long AXI4-Lite nets the difference is several
+picoseconds, since the extracted net's wire delay lies inside the driver's
+response while an ideal edge crosses it separately. The values therefore
+hold for the sign-off driver. A chip that drives a port through another
+cell, or over a long wire of its own, sees that driver's own difference
+between a lumped and an extracted load, which the model does not carry.
 
 Each corner's model comes with an early model, ``exu_<corner>_early.lib``,
 which differs from it only in its clock-to-output delays, each taken from
@@ -442,37 +456,22 @@ either side (unused AXI address, protection and data bits, ``scan_en`` in
 every port outside the tolerance, and the values of a listed port must not
 be used. The results of the hand-off of this layout are given below.
 
-On route 22 the check fails at every corner. Every port's setup slack on
-the models is within 3 ps of sign-off or below it, so no setup value is
-optimistic by more than the tolerance. The ports outside it are listed below
-with the model's slack less sign-off's, and their values must not be used.
-The chip should time the block flat on these ports, and on every port for
-hold at SS.
+On route 23 the check passes at every corner, with each port's setup and
+hold slack on the models within 0.3 ps of sign-off. The figures are listed
+below. The sign-off column is the margin of the corner, the worst slack of
+a port, and 32 ports had no path on either side at each corner.
 
-======================================= ======== ======== ================
-Ports outside 3 ps                      Corner   Check    Model - sign-off
-                                                          (ps)
-======================================= ======== ======== ================
-``s_axi_bready``, ``s_axi_wstrb[0]``    SS       setup    -4.5 to -3.9
-``s_axi_bready``, ``s_axi_wstrb[0]``,   TT, FF   setup    -6.3 to -3.0
-``s_axi_awaddr``, ``s_axi_wdata``,
-``s_axi_rready`` (7 and 8 ports)
-``dispatch_*``, ``issue_*``,            SS       hold     +3.2 to +3.7
-``load_tag``, ``load_valid``,
-``load_offset``, ``load_size``,
-``rst_n``, ``scan_in`` (230 ports)
-``s_axi_bready``, ``s_axi_wstrb[0]``,   SS       hold     +3.1 to +6.1
-``s_axi_awaddr``, ``s_axi_wdata``,
-``s_axi_rready`` (8 ports)
-the same AXI4-Lite inputs (7 ports)     TT, FF   hold     +3.0 to +5.2
-======================================= ======== ======== ================
-
-The margins of the check were +31.2 ps of setup and +28.6 ps of hold on a
-port at SS, and 32 ports had no path on either side at each corner. The
-remaining differences come from the model's single input capacitance at
-the clock pin, which the sign-off driver sees on its real net (about 2 ps
-of the SS hold offset), and, at the AXI4-Lite inputs, from paths not yet
-traced.
+======== ======== ============= ============= ===================== =====
+Corner   Check    Sign-off (ps) Model (ps)    Largest difference    Ports
+                                              (ps)
+======== ======== ============= ============= ===================== =====
+SS       setup    +31.2         +31.0         -0.2                  1,125
+SS       hold     +28.6         +28.4         -0.2                  1,125
+TT       setup    +166.5        +166.3        -0.3                  1,125
+TT       hold     +16.5         +16.3         -0.2                  1,125
+FF       setup    +233.3        +233.1        -0.2                  1,125
+FF       hold     +6.1          +5.9          -0.3                  1,125
+======== ======== ============= ============= ===================== =====
 
 The models are abstract views. The top's model holds the clusters through
 their own models, and no model covers ``scan_shift``.
@@ -492,32 +491,29 @@ ECO stage                ``make eco`` adds buffers to a copy of a routed  ECO ru
                          SIGNOFF PASS on release 1.7's layouts (cluster   layouts
                          run 17, +2.7 ps of setup at SS and +10.5 ps of
                          hold at FF, and route 20, +23.3 ps and +15.6
-                         ps). Cluster run 20 and route 22 did not need
+                         ps). Cluster run 21 and route 23 did not need
                          it. After detailed routing, timing is repaired
                          only by Vt swaps chosen on extracted wiring, 362
                          in the cluster.
 Merged GDS               the standard cells used by both levels hold      hand-off,
-                         each shape twice in ``exu.gds``, 21,260 shapes   route 22
+                         each shape twice in ``exu.gds``, 21,260 shapes   route 23
                          in all, as the merge added the cluster's copies
                          of those cells to the kit's. The DRC deck passed
-                         on this GDS in route 22.
-Cluster port budgets     ``pending_r_valid`` taken at 370.8 ps against    hierarchy checks,
-                         450 ps at SS, met through the hierarchy          route 22
-Hand-off model           the 3 ps port check fails at every corner. The   hand-off,
-                         values that must not be used are listed in       route 22
-                         section `Read-back`_.
+                         on this GDS in route 23.
+Model drivers            the top's model holds exactly for the sign-off   hand-off,
+                         driver ``BUFx2_ASAP7_75t_R``. Another driving    route 23
+                         cell, or a long wire of the chip's own, differs
+                         between a lumped and an extracted load by its
+                         own amount, which the model does not carry.
 ======================== ================================================ ==================
 
-The boundary check (``make boundary-budgets``, hierarchy checks) finds every
-port group of the clusters within its budget at FF in ``func``, and
-``scan_en`` within its budget in ``scan_shift``: its latest arrival at a
-cluster pin is 5,736.6 ps at SS against 7,500 ps, and its earliest 203.9 ps
-at FF against 0 ps. At SS in ``func`` one group misses: the top takes the
-clusters' ``pending_r_valid`` outputs at 370.8 ps against their 450 ps
-budget, because the pending outputs' budget and the peers' 700 ps input
-budget leave the top 250 ps of wire where it takes more. The clusters drive
-those outputs at 259.0 ps, and the paths meet setup through the hierarchy.
-Flat timing of the linked hierarchy passes in both modes at SS and FF (``make
+The boundary check (``make boundary-budgets``, hierarchy checks) finds all
+29 port groups of the clusters within their budgets at SS and at FF in
+``func``, and ``scan_en`` within its budget in ``scan_shift``. The latest
+arrival of ``scan_en`` at a cluster pin is 5,736.6 ps at SS against
+7,500 ps, and its earliest 203.9 ps at FF against 0 ps. The clusters drive
+their pending outputs by 259.0 ps at SS against their 330 ps budget, and
+the top takes them at 370.8 ps. Flat timing of the linked hierarchy passes in both modes at SS and FF (``make
 flat-timing``, hierarchy checks). Its worst slacks are listed below.
 
 ========== ====== ================ ===============
@@ -540,5 +536,5 @@ The following views and figures rest on estimates.
   extraction model and are not corner extractions.
 - The models and abstracts are the abstract views described in section
   `Read-back`_, with the comparison against sign-off stated there.
-- The clusters' power in the top's IR run is that of cluster run 20, not of
+- The clusters' power in the top's IR run is that of cluster run 21, not of
   each placement's own activity.

@@ -108,6 +108,13 @@ global route 21 (top) (44)   exu          global route   +29.3      0      +47.8
 route 21 (top) (44)          exu          sign-off       +5.8       0      +10.8    0     0         -
 global route 20 (45)         exu_cluster  global route   -4.9       -      +5.6     0     -         -
 route 20 (45)                exu_cluster  sign-off       +1.5       0      +7.0     0     0         6,072
+global route 22 (top) (46)   exu          global route   +24.8      0      +26.9    0     -         -
+route 22 (top) (46)          exu          sign-off       +31.2      0      +3.4     0     0         -
+placement 13 (47)            exu_cluster  placement      -0.41      -0.41  -        -     -         -
+global route 21 (47)         exu_cluster  global route   -4.9       -      +5.6     0     -         -
+route 21 (47)                exu_cluster  sign-off       +1.5       0      +7.0     0     0         6,072
+global route 23 (top) (48)   exu          global route   +24.8      0      +26.9    0     -         -
+route 23 (top) (48)          exu          sign-off       +31.2      0      +3.4     0     0         -
 ============================ ============ ============== ========== ====== ======== ===== ========= ========
 
 (1) From a global route estimate on the placed database, not a routed run.
@@ -239,6 +246,15 @@ route 20 (45)                exu_cluster  sign-off       +1.5       0      +7.0 
 (45) Cluster run 20 from run 19's placement with ``scan_en`` timed from the
      clock tree on (commit 5a74037), eight threads; SIGNOFF PASS. Record of
      runs 19 and 20.
+(46) The top on run 20's views (commit 4ea4b47), seven threads; SIGNOFF
+     PASS. Record of runs 19 and 20.
+(47) Cluster run 21, ``make signoff`` at commit 44fb954 from a clean
+     checkout on twelve threads, with the pending outputs' budget at 330
+     ps; its final DEF equals run 20's byte for byte. SIGNOFF PASS. Record
+     of run 21 and route 23.
+(48) Route 23, the same ``make signoff`` on seven threads; its final DEF
+     equals route 22's byte for byte. SIGNOFF PASS. Record of run 21 and
+     route 23.
 
 Placements 5 and 6 and clock trees 1 to 3 are on commit 60b83e7 (destination
 copy with a reset term); placement 7 and later on the frozen RTL (df512c3).
@@ -278,3 +294,4 @@ The records of the runs that decided something:
 - `Release 1.7 build from a clean checkout <release_1_7.rst>`_
 - `Cluster layout with the interlock flags <exu_cluster_run_18.rst>`_
 - `Cluster runs 19 and 20 on the two-flag interlock <exu_cluster_run_19.rst>`_
+- `Cluster run 21 and route 23 from a clean checkout <exu_signoff_run_21.rst>`_
